@@ -1,0 +1,58 @@
+# synthesis gatesyn, layout laypnr, simulation poppy, equivalence eqcheck
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+EQCHECK := eqcheck
+THREADS := 8
+
+# versions, part of every stage's key
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+# synthesis into $(1): netlist synth.v, reports and the stages for the equivalence check
+define run_synth
+mkdir -p $(1)
+$(SYNTH) tools/synth.tcl lanes=$(LANES) out=$(1) sdc=constraints/ulse_func.sdc threads=$(THREADS) \
+  $(addprefix rtl=,$(RTL)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+
+# one layout stage: $(1) script, $(2) log
+define run_pnr
+BUILD_DIR=$(BUILD) $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# floorplan check of layout $(1)
+define run_floorplan_check
+LAYOUT=$(1) $(PNR) -exit scripts/floorplan_check 2>&1 | grep -v "^read \|^generated-by"; exit $${PIPESTATUS[0]}
+endef
+
+# equivalence of netlist $(2) with the RTL, in folder $(1) under the build, with job lines $(3)
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs below. The
+# RTL holds an x constant (gatesyn ref's findings), so an x of the RTL may take any value.
+LIBERTY = $(shell tclsh <<< 'source flow/platform.tcl; puts $$liberty_files')
+define run_equiv
+dir=$$(readlink -f $(BUILD))/$(1); rm -rf $$dir; mkdir -p $$dir/in; \
+$(SYNTH) ref --top ulse $(addprefix --lib ,$(LIBERTY)) -G LANES=$(LANES) -o $$dir/in/ref.v \
+  --findings $$dir/in/ref.findings $(RTL) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+cp $(2) $$dir/in/netlist.v; cp -r $(BUILD)/synth_stages $$dir/in/stages; \
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: ulse"; \
+  echo "verilog_design2_top: ulse"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIBERTY)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk_core, clk_cfg]"; \
+  echo "control_rule: off"; \
+  echo "hints: [in/stages]"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: report.json"; \
+  $(if $(3),echo "$(3)";) } > $$dir/job.yaml; \
+cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep "Verdict" eqcheck.log; exit $$status
+endef
+comma := ,
+space := $(subst ,, )
