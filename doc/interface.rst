@@ -72,15 +72,15 @@ the pin register of a reset takes its new level.
 name        value                    definition
 =========== ======================== ==========================================================================
 GAIN_MAX    3126                     largest legal gain code
-L_SLOT      (set from the RTL)       slot edge of a start to the edge at which ``tx_valid`` first rises
-D_START     (set from the RTL)       slot edge of a start to the edge at which ``mod_ready`` falls and the old
+L_SLOT      1560                     slot edge of a start to the edge at which ``tx_valid`` first rises
+D_START     3                        slot edge of a start to the edge at which ``mod_ready`` falls and the old
                                      stream stops
-T_FILL      (set from the RTL)       slot edge of a start to the edge at which ``mod_ready`` rises, at least
+T_FILL      19                       slot edge of a start to the edge at which ``mod_ready`` rises, at least
                                      D_START + 16
-T_BURST     (set from the RTL)       slot edge of a start to the last edge at which ``cfg_bvalid`` of a
+T_BURST     788                      slot edge of a start to the last edge at which ``cfg_bvalid`` of a
                                      COMMIT can rise for user 0 to take it in processed window 0
-D_CORE      (set from the RTL)       core reset edge to the first edge at which the lanes act on the new level
-D_CFG       (set from the RTL)       cfg reset edge to the first ``clk_cfg`` edge at which the AXI slave acts on
+D_CORE      3                        core reset edge to the first edge at which the lanes act on the new level
+D_CFG       2                        cfg reset edge to the first ``clk_cfg`` edge at which the AXI slave acts on
                                      the new level, in ``clk_cfg`` edges
 =========== ======================== ==========================================================================
 

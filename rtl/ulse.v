@@ -1,5 +1,5 @@
 module ulse #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                   clk_core,
   input                   clk_cfg,
