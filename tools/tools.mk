@@ -29,13 +29,17 @@ endef
 
 # equivalence of netlist $(2) with the RTL, in folder $(1) under the build, with job lines $(3)
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs below. The
-# RTL holds an x constant (gatesyn ref's findings), so an x of the RTL may take any value.
+# RTL holds an x constant (gatesyn ref's findings), so an x of the RTL may take any value. The layout rewires
+# scan_out to the chains, so the port leaves the reference and the netlist's copy alike.
 LIBERTY = $(shell tclsh <<< 'source flow/platform.tcl; puts $$liberty_files')
 define run_equiv
 dir=$$(readlink -f $(BUILD))/$(1); rm -rf $$dir; mkdir -p $$dir/in; \
-$(SYNTH) ref --top ulse $(addprefix --lib ,$(LIBERTY)) -G LANES=$(LANES) -o $$dir/in/ref.v \
+$(SYNTH) ref --top ulse $(addprefix --lib ,$(LIBERTY)) -G LANES=$(LANES) -o $$dir/in/ref.v --remove-port scan_out \
   --findings $$dir/in/ref.findings $(RTL) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
-cp $(2) $$dir/in/netlist.v; cp -r $(BUILD)/synth_stages $$dir/in/stages; \
+perl -0pe 's{(module\s+ulse\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}se; \
+  s{\boutput\s+(\[\d+:0\]\s+)?scan_out\s*;}{wire $$1scan_out;}' $(2) > $$dir/in/netlist.v; \
+grep -q "^ *wire \[[0-9]*:0\] scan_out;" $$dir/in/netlist.v || { echo "no scan_out port in $(2)"; exit 1; }; \
+cp -r $(BUILD)/synth_stages $$dir/in/stages; \
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
@@ -56,3 +60,4 @@ cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep "V
 endef
 comma := ,
 space := $(subst ,, )
+include tools/sim.mk
