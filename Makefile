@@ -1,11 +1,12 @@
 SHELL := /bin/bash
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 
 LANES ?= 3
 BUILD ?= build/ulse
 RTL ?= $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
+include tools/route.mk
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD flow installation that holds platforms/asap7)
@@ -20,7 +21,7 @@ STAMPS := $(BUILD)/stamps
 SYNTH_KEY := $(call key,$(RTL) constraints/ulse_func.sdc tools/synth.tcl tools/tools.mk flow/platform.tcl,$(LANES) $(TOOL_VERSIONS))
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_KEY)
 
-LAYOUT_STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan 7_global_place 8_repair 9_detail_place 10_repair_timing
+LAYOUT_STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan 7_global_place 7a_clone 7b_stitch 8_repair 9_detail_place 10_repair_timing
 stage_script = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
 
 previous := SYNTH
@@ -35,12 +36,32 @@ previous := $(1)
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+# clock trees to the finished layout
+# these stages time both modes at both corners, so their keys also hold the shift constraints and the shared
+# corner and report scripts. Each stage leaves a line of figures in its .rpt.
+ROUTE_STAGES := 11_cts 12_cts_repair 13_global_route 14_detail_route 15_eco 16_finish
+ROUTE_INPUTS := flow/platform.tcl flow/scenes.tcl flow/stage_report.tcl constraints/ulse_func.sdc constraints/ulse_shift.sdc
+define route_stage
+$(1)_KEY := $$(call key,$(call stage_script,$(1)) $(ROUTE_INPUTS),$$($(previous)_KEY) $(CTS_ARGS))
+$(1)_STAMP := $(STAMPS)/$(1).$$($(1)_KEY)
+$$($(1)_STAMP): | $$($(previous)_STAMP)
+	@rm -f $(STAMPS)/$(1).*
+	$$(call run_pnr,$(call stage_script,$(1)),$(BUILD)/$(1).log)
+	@cat $(BUILD)/$(1).rpt
+	@touch $$@
+previous := $(1)
+endef
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
+
 REPORT_KEY := $(call key,flow/report_place.tcl flow/picture.tcl,$(10_repair_timing_KEY))
 REPORT_STAMP := $(STAMPS)/report.$(REPORT_KEY)
 
 # a stamp whose stage output is gone counts as missing
-$(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
+$(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
 $(if $(wildcard $(BUILD)/synth.v),,$(shell rm -f $(STAMPS)/synth.*))
+$(if $(wildcard $(BUILD)/final.gds),,$(shell rm -f $(STAMPS)/gds.*))
+$(if $(wildcard $(BUILD)/views/ulse_ff.lib),,$(shell rm -f $(STAMPS)/views.*))
+$(if $(wildcard $(BUILD)/route.png),,$(shell rm -f $(STAMPS)/route_picture.*))
 
 # synthesis
 $(SYNTH_STAMP):
@@ -56,6 +77,47 @@ $(REPORT_STAMP): | $(10_repair_timing_STAMP)
 	head -3 $(BUILD)/place_timing.rpt
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@touch $@
+
+# gds
+# the memories have LEF views only, so their cells stay empty in the stream. KLayout finds the LEFs relative to
+# the DEF's folder, so the technology file is made there.
+GDS_STAMP := $(STAMPS)/gds.$(16_finish_KEY)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEF_FILES = $(shell tclsh <<< 'source flow/platform.tcl; puts $$lef_files')
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(GDS_STAMP): | $(16_finish_STAMP)
+	@rm -f $(STAMPS)/gds.*
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/ulse.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ulse -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/ulse.lyt \
+	  -rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@touch $@
+
+# hand-off views
+# each timing view is written in a session of its own corner
+VIEWS_KEY := $(call key,flow/timing_view.tcl flow/abstract.tcl flow/scenes.tcl,$(16_finish_KEY))
+VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_KEY)
+$(VIEWS_STAMP): | $(16_finish_STAMP)
+	@rm -f $(STAMPS)/views.*
+	VIEW_CORNER=ss $(call run_pnr,flow/timing_view.tcl,$(BUILD)/views_ss.log)
+	VIEW_CORNER=ff $(call run_pnr,flow/timing_view.tcl,$(BUILD)/views_ff.log)
+	$(call run_pnr,flow/abstract.tcl,$(BUILD)/views_abstract.log)
+	@touch $@
+
+# routed picture
+ROUTE_PICTURE_KEY := $(call key,flow/route_picture.tcl,$(16_finish_KEY))
+ROUTE_PICTURE_STAMP := $(STAMPS)/route_picture.$(ROUTE_PICTURE_KEY)
+$(ROUTE_PICTURE_STAMP): | $(16_finish_STAMP)
+	@rm -f $(STAMPS)/route_picture.*
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -exit flow/route_picture.tcl > $(BUILD)/route_picture.log 2>&1 || { tail -20 $(BUILD)/route_picture.log; exit 1; }
+	@touch $@
+
+.PHONY: all route gds views
+all: place gds views $(ROUTE_PICTURE_STAMP)
+route: $(16_finish_STAMP)
+gds: $(GDS_STAMP)
+views: $(VIEWS_STAMP)
 
 .PHONY: synth floorplan place check-floorplan test-floorplan-check
 synth: $(SYNTH_STAMP)
@@ -73,15 +135,51 @@ test-floorplan-check: place
 	grep "^MISS  frame_buffer_pairs" $(BUILD)/turned_macro_check.log
 
 # equivalence with the RTL: the synthesised netlist, and the placed one in functional mode
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-route
 equiv-synth: synth
 	$(call run_equiv,equiv_synth,$(BUILD)/synth.v)
 
 equiv-place: place
 	$(call run_equiv,equiv_place,$(BUILD)/10_repair_timing.v,constants: {scan_en: 0})
 
-# continuous integration: the layout as far as it goes, its checks and proof, and the early sign-off
-.PHONY: ci
-ci: check-floorplan test-floorplan-check equiv-place
-	signoff run signoff/ulse.toml --only lock,design,bench
-	signoff run signoff/ulse.toml --early $(BUILD)/10_repair_timing.def
+equiv-route: route
+	$(call run_equiv,equiv_route,$(BUILD)/final.v,constants: {scan_en: 0})
+
+# continuous integration
+# the testbench with coverage and mutants, the layout through detailed routing with its gate and proof, and the
+# early sign-off of the placed design
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/ulse.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-layout: route check-floorplan test-floorplan-check equiv-route
+	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
+	signoff run signoff/ulse.toml -j 8 --early $(BUILD)/10_repair_timing.def --out build/signoff/ci_early
+
+# sign-off: every check of the sign-off command, then the project's own scripts for the targets it does not
+# measure; every one runs, and any failure fails the target
+OWN_CHECKS := \
+  "scripts/stage_table $(BUILD)/final.def $(BUILD)/16_finish.spef" \
+  "scripts/fanout $(BUILD)/final.def" \
+  "scripts/latency $(BUILD)/final.v" \
+  "scripts/slvt_share $(BUILD)/final.def" \
+  "scripts/scan_shift $(BUILD)/final.v" \
+  "scripts/reset_sim" \
+  "scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt"
+
+.PHONY: signoff own-checks
+signoff: all
+	status=0; \
+	signoff run signoff/ulse.toml -j 8 --out build/signoff/ulse || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: all check-floorplan
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $$check || { echo "== failed: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,6 +1,7 @@
 # lanes by data flow
 # a lane's frame buffers are the first macros that its modulator data reaches, and its ring banks the first
-# macros that its output data comes from. the walk passes registers and logic but not clock pins.
+# macros that its output data comes from. the walk passes registers and logic but not clock pins, and not scan
+# pins, since a scan chain runs across the lanes.
 proc nearest_macros {nets master_name forward} {
   set seen {}
   foreach net $nets { dict set seen [$net getName] 1 }
@@ -10,6 +11,7 @@ proc nearest_macros {nets master_name forward} {
     foreach net $nets {
       foreach iterm [$net getITerms] {
         if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {SI SE}} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master getName] eq $master_name} {
@@ -19,7 +21,7 @@ proc nearest_macros {nets master_name forward} {
         if {[$master isBlock] || [string match ICG* [$master getName]]} continue
         foreach other [$inst getITerms] {
           if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-          if {[[$other getMTerm] getName] eq "CLK"} continue
+          if {[[$other getMTerm] getName] in {CLK SI SE}} continue
           set other_net [$other getNet]
           if {$other_net eq "NULL" || [dict exists $seen [$other_net getName]]} continue
           dict set seen [$other_net getName] 1

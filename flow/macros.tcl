@@ -48,10 +48,11 @@ set two_rows_height 172.0
 
 # frame-buffer wall
 # with two rows the lanes of the north half share the north band and the others the south band, else all pairs
-# line the north edge. Pairs stand back to back, at most one site apart.
+# line the north edge. Pairs stand back to back, one site apart, because the macros' M4 obstructions need
+# 0.024 um between them.
 set west_channel 20.52
 set pin_channel 8.1
-set back_gap 0.0
+set back_gap 0.054
 set wall_x [on_sites [expr {$core_x0 + $west_channel}]]
 set north_y [on_rows [expr {$core_y1 - $frame_buffer_height}]]
 set north_lanes [expr {$core_height >= $two_rows_height ? ($lanes + 1) / 2 : $lanes}]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/7_global_place.odb
+read_db $build_dir/7b_stitch.odb
 foreach file $liberty_files { read_liberty $file }
 read_sdc constraints/ulse_func.sdc
 source $platform_dir/setRC.tcl

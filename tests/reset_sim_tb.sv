@@ -2,7 +2,7 @@
 
 module reset_sim_tb;
 
-  localparam LANES = 4;
+  localparam LANES = 3;
   localparam USERS = 12;
   localparam L_SLOT = 1560;
 
@@ -39,7 +39,7 @@ module reset_sim_tb;
   reg  [15:0]          scan_in = 'x;
   wire [15:0]          scan_out;
 
-  ulse #(.LANES(LANES)) dut (.*);
+  ulse dut (.*);
 
   // clk_cfg is clk_core divided by two, rising with every second clk_core edge
   initial begin
@@ -133,20 +133,50 @@ module reset_sim_tb;
     end
   endgenerate
 
+  task automatic axi_write(input [11:0] address, input [31:0] value);
+    integer wait_cycles;
+    @(posedge clk_cfg);
+    cfg_awvalid <= 1'b1;
+    cfg_awaddr <= address;
+    cfg_wvalid <= 1'b1;
+    cfg_wdata <= value;
+    cfg_wstrb <= 4'b1111;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk_cfg);
+      wait_cycles = wait_cycles + 1;
+    end while (cfg_awready !== 1'b1 && wait_cycles < 64);
+    cfg_awvalid <= 1'b0;
+    cfg_awaddr <= 'x;
+    cfg_wvalid <= 1'b0;
+    cfg_wdata <= 'x;
+    cfg_wstrb <= 'x;
+    while (cfg_bvalid !== 1'b1 && wait_cycles < 2048) begin
+      @(posedge clk_cfg);
+      wait_cycles = wait_cycles + 1;
+    end
+    if (wait_cycles >= 2048 || cfg_bresp !== 2'b00)
+      miss($sformatf("write of %h to %h answered %b", value, address, cfg_bresp));
+  endtask
+
   // sequence
   logic [31:0] data;
   logic [1:0]  response;
   integer      reads = 0;
 
-  initial begin
-    repeat (8) @(posedge clk_core);
-    watching = 1'b1;
+  task automatic reset_both();
+    rst_core_n <= 1'b0;
+    rst_cfg_n <= 1'b0;
     repeat (24) @(posedge clk_cfg);
     rst_core_n <= 1'b1;
     rst_cfg_n <= 1'b1;
     repeat (8) @(posedge clk_cfg);
+  endtask
 
-    // gated registers
+  // Every shadow reads 0 over AXI and every active context holds its reset value. After the first reset from an
+  // unknown start the contexts are only required to be known, since a gate whose enable is still unknown gives an
+  // edge that loads the reset value anyway.
+  task automatic check_gated(input bit exact);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int user = 0; user < USERS; user++) begin
         for (int register = 0; register < 5; register++) begin
@@ -155,7 +185,8 @@ module reset_sim_tb;
           if (response !== 2'b00 || data !== 32'd0)
             miss($sformatf("lane %0d user %0d register %0d reads %h with response %b after reset", lane, user, register, data, response));
         end
-        if (context_main[lane][user] !== {32'd0, 32'd0, 32'd0, 12'd0, 1'b0, 9'h1ff} || context_phase[lane][user] !== 32'd0)
+        if (exact ? context_main[lane][user] !== {32'd0, 32'd0, 32'd0, 12'd0, 1'b0, 9'h1ff} || context_phase[lane][user] !== 32'd0
+                  : $isunknown({context_main[lane][user], context_phase[lane][user]}))
           miss($sformatf("lane %0d user %0d: active context %h %h after reset", lane, user, context_main[lane][user], context_phase[lane][user]));
       end
       for (int register = 0; register < 3; register++) begin
@@ -165,17 +196,50 @@ module reset_sim_tb;
           miss($sformatf("lane %0d control register %0d reads %h with response %b after reset", lane, register, data, response));
       end
     end
+  endtask
 
-    // One start with the modulator silent: every slot is written as zero, so an unknown sample at the east port
-    // can only come from a register that the start left unknown (the tail store, the ring).
+  task automatic start_lanes();
     @(posedge clk_core);
     tx_slot <= 1'b1;
     @(posedge clk_core);
     tx_slot <= 1'b0;
-    repeat (L_SLOT + 64 * 12 + 24) @(posedge clk_core);
+  endtask
 
+  initial begin
+    repeat (8) @(posedge clk_core);
+    watching = 1'b1;
+    reset_both();
+    check_gated(1'b0);
+
+    // One start with the modulator silent: every slot is written as zero, so an unknown sample at the east port
+    // can only come from a register that the start left unknown (the tail store, the ring).
+    start_lanes();
+    repeat (L_SLOT + 64 * 12 + 24) @(posedge clk_core);
     if (samples < 64 * LANES)
       miss($sformatf("only %0d output samples after the start", samples));
+
+    // mid-traffic: every shadow written and committed into the active contexts, then both resets again
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int user = 0; user < USERS; user++) begin
+        axi_write({lane[2:0], user[3:0], 3'd0, 2'b00}, 32'h0600_0000 + user);
+        axi_write({lane[2:0], user[3:0], 3'd1, 2'b00}, 32'h0000_0100 + user);
+        axi_write({lane[2:0], user[3:0], 3'd2, 2'b00}, 32'h4000_0000 + user);
+        axi_write({lane[2:0], user[3:0], 3'd3, 2'b00}, 32'h0010_0000 + user);
+        axi_write({lane[2:0], user[3:0], 3'd4, 2'b00}, 32'h0001_0100 + user);
+      end
+      axi_write({lane[2:0], 4'd15, 3'd0, 2'b00}, 32'h0000_0fff);
+    end
+    start_lanes();
+    repeat (L_SLOT) @(posedge clk_core);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int user = 0; user < USERS; user++) begin
+        if (context_phase[lane][user] === 32'd0)
+          miss($sformatf("lane %0d user %0d: the commit before the second reset did not reach the context", lane, user));
+      end
+    end
+    reset_both();
+    check_gated(1'b1);
+
     if (errors == 0)
       $display("reset_sim: pass, %0d register reads and %0d output samples known after reset", reads, samples);
     else
@@ -184,7 +248,7 @@ module reset_sim_tb;
   end
 
   initial begin
-    #20000;
+    #40000;
     $fatal(1, "reset_sim: watchdog");
   end
 

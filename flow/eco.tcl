@@ -1,0 +1,65 @@
+set start [clock seconds]
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/14_detail_route.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+set block [ord::get_db_block]
+
+# extracted timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/15_eco_before.spef
+read_spef $build_dir/15_eco_before.spef
+set setup_slack [worst_slack_of max {ss ff shift_ss shift_ff}]
+set hold_slack [worst_slack_of min {ss ff shift_ss shift_ff}]
+puts [format "routed design: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+
+# pins and places of every net, to find the nets whose wires a repair outdates
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: nothing fails in either mode at ss or ff, so the routed design is kept as it is"
+  set drc_file $build_dir/14_detail_route_drc.rpt
+} else {
+  set pins_before [net_pins]
+
+  # repair on extracted wires
+  # new and changed cells take the global router's estimates, every other net keeps its extraction
+  global_route -start_incremental
+  if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 }
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+
+  # nets whose pins changed or moved lose their wires, and the router lays them anew
+  set outdated 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr outdated
+  }
+  puts "eco: $outdated nets to route again"
+  global_route -end_incremental
+  set drc_file $build_dir/15_eco_drc.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_file
+}
+set drc_report [open $drc_file]
+set violations [regexp -all {violation type} [read $drc_report]]
+close $drc_report
+
+write_db $build_dir/15_eco.odb
+write_def $build_dir/15_eco.def
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/15_eco.spef
+read_spef $build_dir/15_eco.spef
+report_stage 15_eco $start - $violations

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] platform.tcl]
+
+# corners
+# setup is timed at ss and hold at ss and ff. The memories have a typical view only, which serves both corners
+# under the wider derate that the constraints give them.
+set ss_files [concat $lvt_files $slvt_files $macro_liberty_files]
+set ff_files [concat [lmap file [concat $lvt_files $slvt_files] { string map {_SS_ _FF_} $file }] $macro_liberty_files]
+define_corners ss ff
+foreach file $ss_files { read_liberty -corner ss $file }
+foreach file $ff_files { read_liberty -corner ff $file }
+
+# modes
+# the shift mode is timed beside the functional one, so that hold repair also covers the scan chains. Set
+# ::clock_tree_built to 1 ahead of this file once the trees stand, and the port budgets follow them.
+read_sdc -mode func constraints/ulse_func.sdc
+read_sdc -mode shift constraints/ulse_shift.sdc
+define_scene shift_ss -mode shift -liberty $ss_files
+define_scene shift_ff -mode shift -liberty $ff_files
+set_mode func
+
+# wires
+# clock wires are estimated on M5, where the trunks run, and the platform's figure for them is far too high
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
