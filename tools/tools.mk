@@ -32,6 +32,7 @@ endef
 # RTL holds an x constant (gatesyn ref's findings), so an x of the RTL may take any value. The layout rewires
 # scan_out to the chains, so the port leaves the reference and the netlist's copy alike.
 LIBERTY = $(shell tclsh <<< 'source flow/platform.tcl; puts $$liberty_files')
+EQUIV_BUDGET ?= 1800
 define run_equiv
 dir=$$(readlink -f $(BUILD))/$(1); rm -rf $$dir; mkdir -p $$dir/in; \
 $(SYNTH) ref --top ulse $(addprefix --lib ,$(LIBERTY)) -G LANES=$(LANES) -o $$dir/in/ref.v --remove-port scan_out \
@@ -53,7 +54,7 @@ cp -r $(BUILD)/synth_stages $$dir/in/stages; \
   echo "control_rule: off"; \
   echo "hints: [in/stages]"; \
   echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: 1800"; \
+  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
   echo "report_json: report.json"; \
   $(if $(3),echo "$(3)";) } > $$dir/job.yaml; \
 cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep "Verdict" eqcheck.log; exit $$status
