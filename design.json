@@ -36,7 +36,7 @@
     "files": ["tb/ulse_model.sv", "tb/ulse_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
