@@ -6,8 +6,9 @@ by step (ordinary operation, limits, errors and mode changes, and the budgets), 
 shows were kept. Each was fixed in the specification, and no requirement was eased. A second review of the fixed plan
 found five more cases, S1 to S5.
 
-The RTL, the testbench and the flow are being written, so every testbench run and script named below is planned and
-does not exist yet. A testbench run is named by its test (``test=...``), and a sign-off run by its check group.
+Each row names the testbench run (``test=...``), the project's script or the sign-off check group that covers it.
+The testbench runs and scripts all exist and run in CI or in ``make signoff``. The results stand in the README's
+table of targets and in the run records.
 
 .. list-table::
    :header-rows: 1
