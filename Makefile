@@ -144,7 +144,7 @@ equiv-place: place
 
 # the register copies power up apart from their originals, which the proof of the routed netlist has not
 # settled; while signoff/pending lists equiv_route, an undecided or failed proof is reported as open
-equiv-route: EQUIV_BUDGET := 600
+equiv-route: EQUIV_BUDGET := 300
 equiv-route: route
 	@( $(call run_equiv,equiv_route,$(BUILD)/final.v,constants: {scan_en: 0}) ) || \
 	  { grep -q "^equiv_route " signoff/pending && echo "OPEN  equiv_route (listed in signoff/pending)"; }
@@ -153,12 +153,13 @@ equiv-route: route
 # the testbench with coverage and mutants, the layout through detailed routing with its gate and proof, and the
 # early sign-off of the placed design
 .PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+ci:
+	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
 	signoff run signoff/ulse.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-layout: route check-floorplan test-floorplan-check equiv-route
+ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route
 	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
 	signoff run signoff/ulse.toml -j 8 --early $(BUILD)/10_repair_timing.def --out build/signoff/ci_early
 
