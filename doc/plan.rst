@@ -399,7 +399,10 @@ area) from the first synthesis, with every flop counted at the area of its scan 
 about 15,000 um2 of cells and 13,483 um2 of macros (8 x 16.72 x 84.0 and 8 x 8.36 x 33.6) the core area is about
 (15,000 + 13,483) / 0.63 = 45,210 um2, which at 3:2 is about 260 x 174 um. The outline is fixed at RTL freeze.
 
-RTL freeze: not yet declared.
+The RTL is frozen at commit cd31c20, with ``LANES`` = 3. At the first synthesis of that RTL (79,998 cells, 14,656 um2
+of cells with every flop at scan size, and 10,112 um2 for the 12 macros) 63% utilisation gives a core of 243.972 x
+161.190 um and a die of 248.292 x 165.510 um. The core is under 172 um tall, so the six frame-buffer macros stand in
+one row along the north edge. Later RTL changes need a reason from a report, a review or a failing test.
 
 Lanes are horizontal stripes, lane 0 at the north, and data flows from west to east. The two frame-buffer rows need a
 core at least 172 um tall (two macros and a channel). The north band (lanes 0 and 1) and the south band (lanes 2 and
