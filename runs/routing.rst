@@ -95,3 +95,7 @@ Unchecked and open
 - The SS and FF SPEF views are the same extraction, since the kit has one set of RC rules.
 - Only the timing group of the sign-off was run. Routing, DRC, LVS, power and drop were not.
 - The flow's own timing reads hold at FF about 0.5 ps better than sign-off does, and setup at SS about 4 ps worse.
+
+The copies, their inverters and the lockup latches now give their new nets names of their own (``<copy>.QN``,
+``<inverter>.Y``, ``scan_lockup_<k>.Q``). The layout is otherwise the same, and in the whole sign-off run that
+followed (``signoff_first.rst``) the parasitics check passed at every corner.
