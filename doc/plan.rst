@@ -466,11 +466,17 @@ M6 to M7 vias                    four cuts per crossing          1.7
 total                                                            7.7
 ================================ =============================== ============
 
-The estimate uses 44% of the share, which leaves room for the power figure, which is itself an estimate. The M5 pitch
-(per net) is below the 8.36 um width of a ring macro, so every macro is crossed by straps of both nets. The ring
-macros have the highest density (about 10 uA/um2), so the worst drop is expected there. M7 straps are 544 nm wide at
-21.6 um pitch per net. The sign-off drop analysis at the workload's power decides.
+The estimate uses 44% of the share, which leaves room for the power figure, which is itself an estimate. M7 straps
+are 544 nm wide at 10.8 um pitch per net.
 
+The workload draws about 151 mW, nearly twice the estimate, and the first layout, with M7 at 21.6 um, dropped 5.8%
+on VDD and 4.5% on VSS. Most of it lay at the ring macros. A ring macro's pins span 8.26 um, so a 5.4 um pitch per
+net gives one net a single strap over it, and on the east bank of each pair the second VDD strap landed on the pins'
+ends, where the grid drops the cuts. Each ring macro therefore gets an extra M5 strap in every gap between core
+straps over its pins, three per net in all, and M7 runs at half its former pitch. Straps of a macro grid, which
+would cut the core straps over the macro, left the router unable to reach the signal pins along the macro's pin
+edge (about 570 violations that did not clear), so the extra straps belong to the core grid. Over the frame-buffer
+macros the core straps stay as they are.
 
 Clock structure
 ---------------
