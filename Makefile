@@ -134,20 +134,32 @@ test-floorplan-check: place
 	! LAYOUT=$(BUILD)/turned_macro.def openroad -exit scripts/floorplan_check > $(BUILD)/turned_macro_check.log 2>&1
 	grep "^MISS  frame_buffer_pairs" $(BUILD)/turned_macro_check.log
 
-# equivalence with the RTL: the synthesised netlist, and the placed one in functional mode
-.PHONY: equiv-synth equiv-place equiv-route
+# equivalence with the RTL: the synthesised netlist, and the placed and routed ones in functional mode
+# a register copy made for fanout powers up apart from its original, which no proof from a free start can settle.
+# scripts/fold_copies checks that each copy takes its original's data, clock and scan enable, and folds it into the
+# original, so that the proof covers the layout from its first clock edge on.
+.PHONY: equiv-synth equiv-place equiv-route test-fold-copies
 equiv-synth: synth
 	$(call run_equiv,equiv_synth,$(BUILD)/synth.v)
 
 equiv-place: place
-	$(call run_equiv,equiv_place,$(BUILD)/10_repair_timing.v,constants: {scan_en: 0})
+	scripts/fold_copies $(BUILD)/10_repair_timing.def $(BUILD)/10_repair_timing_folded.v > $(BUILD)/fold_place.log 2>&1 || \
+	  { tail -20 $(BUILD)/fold_place.log; exit 1; }
+	grep "^fold_copies" $(BUILD)/fold_place.log
+	$(call run_equiv,equiv_place,$(BUILD)/10_repair_timing_folded.v,constants: {scan_en: 0})
 
-# the register copies power up apart from their originals, which the proof of the routed netlist has not
-# settled; while signoff/pending lists equiv_route, an undecided or failed proof is reported as open
-equiv-route: EQUIV_BUDGET := 300
 equiv-route: route
-	@( $(call run_equiv,equiv_route,$(BUILD)/final.v,constants: {scan_en: 0}) ) || \
-	  { grep -q "^equiv_route " signoff/pending && echo "OPEN  equiv_route (listed in signoff/pending)"; }
+	scripts/fold_copies $(BUILD)/final.def $(BUILD)/final_folded.v > $(BUILD)/fold_route.log 2>&1 || \
+	  { tail -20 $(BUILD)/fold_route.log; exit 1; }
+	grep "^fold_copies" $(BUILD)/fold_route.log
+	$(call run_equiv,equiv_route,$(BUILD)/final_folded.v,constants: {scan_en: 0})
+
+# the fold must refuse a copy whose data input has moved to another net
+test-fold-copies: route
+	LAYOUT=$(BUILD)/final.def BAD_LAYOUT=$(BUILD)/miswired_copy.def \
+	  openroad -exit tests/cases/miswired_copy.tcl > $(BUILD)/miswired_copy.log 2>&1
+	! scripts/fold_copies $(BUILD)/miswired_copy.def $(BUILD)/miswired_copy.v > $(BUILD)/miswired_copy_fold.log 2>&1
+	grep "^fold_copies: fail, 1 copies differ" $(BUILD)/miswired_copy_fold.log
 
 # continuous integration
 # the testbench with coverage and mutants, the layout through detailed routing with its gate and proof, and the
@@ -159,7 +171,7 @@ ci:
 ci-function:
 	signoff run signoff/ulse.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route
+ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies
 	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
 	signoff run signoff/ulse.toml -j 8 --early $(BUILD)/10_repair_timing.def --out build/signoff/ci_early
 
