@@ -14,6 +14,10 @@ set setup_slack [worst_slack_of max {ss ff shift_ss shift_ff}]
 set hold_slack [worst_slack_of min {ss ff shift_ss shift_ff}]
 puts [format "routed design: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
+# hold target
+# a top that times this block flat reads its hold 4 to 6 ps worse than the block alone, so the block keeps 10 ps
+set hold_target 10
+
 # pins and places of every net, to find the nets whose wires a repair outdates
 proc net_pins {} {
   set pins {}
@@ -26,8 +30,8 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: nothing fails in either mode at ss or ff, so the routed design is kept as it is"
+if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
+  puts "eco: setup holds and hold keeps $hold_target ps in either mode at ss and ff, so the routed design is kept as it is"
   set drc_file $build_dir/14_detail_route_drc.rpt
 } else {
   set pins_before [net_pins]
@@ -36,7 +40,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   # new and changed cells take the global router's estimates, every other net keeps its extraction
   global_route -start_incremental
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 }
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_target
   detailed_placement
   check_placement -verbose
 
