@@ -202,6 +202,12 @@ A commit whose ``cfg_bvalid`` rises at or before the edge T_BURST + 768w + 64u a
 user u in processed window w, or earlier if it was pending before. One that rises later is taken in window w + 1. A
 COMMIT read returns the pending mask, so software can poll it.
 
+A COMMIT of a user that is already pending sets nothing new. If it reaches the commit stage before the lane's
+acknowledge of the pending commit arrives, it joins that commit and is answered no later than one edge after the
+T_BURST edge. Otherwise it waits for the acknowledge to fall, is answered four or more edges after the T_BURST edge,
+and makes the user pending again, so that the user is taken again in window w + 1. No answer falls in between.
+A joining COMMIT changes no context, because the shadow of a pending user cannot be written.
+
 STATUS
 ~~~~~~
 
