@@ -170,6 +170,16 @@ ci:
 
 ci-function:
 	signoff run signoff/ulse.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	scripts/lost_saturation
+	$(MAKE) test-lost-saturation
+
+# the LOST saturation run must fail on RTL whose LOST counter wraps
+.PHONY: test-lost-saturation
+test-lost-saturation:
+	rm -rf $(BUILD)/lost_wraps && mkdir -p $(BUILD)/lost_wraps && cp rtl/*.v $(BUILD)/lost_wraps/
+	patch -s -p1 -d $(BUILD)/lost_wraps < tests/cases/lost_wraps.patch
+	! scripts/lost_saturation $(BUILD)/lost_wraps/*.v > $(BUILD)/lost_wraps/check.log 2>&1
+	grep "^lost_saturation: fail" $(BUILD)/lost_wraps/check.log
 
 ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies
 	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
@@ -184,6 +194,7 @@ OWN_CHECKS := \
   "scripts/slvt_share $(BUILD)/final.def" \
   "scripts/scan_shift $(BUILD)/final.v" \
   "scripts/reset_sim" \
+  "scripts/lost_saturation" \
   "scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt"
 
 .PHONY: signoff own-checks
