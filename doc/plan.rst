@@ -507,14 +507,15 @@ gated.
 Targets
 -------
 
-The sign-off command measures what its checks cover. The project's own scripts measure the rest. Every script below
-is planned, since the RTL, the testbench and the flow are being written.
+The sign-off command measures what its checks cover. The project's own scripts measure the rest, and ``make
+signoff`` runs every one of them after the sign-off command.
 
 ======================================== ============================= =============================================
 target                                   limit                         measured by
 ======================================== ============================= =============================================
 setup, SS 0.63 V 100 C, 5% OCV           slack >= 0, func and shift    sign-off timing
 hold, SS and FF                          slack >= 0                    sign-off timing
+hold kept for a flat top                 10 ps at SS and FF            flow, ECO stage
 port budgets                             interface specification       sign-off timing
 SLVT share                               at most 28% of cells          ``scripts/floorplan_check``
 frame-buffer read to ring write          at most 28 cycles (18)        ``scripts/latency``, RTL assertion
@@ -529,6 +530,8 @@ no unknown control output after reset    four-state simulation         ``scripts
 floorplan rules                          as in Floorplan               ``scripts/floorplan_check``
 placement, routing, DRC, LVS             sign-off                      sign-off layout and decks
 cells                                    at most 168,000               sign-off size
+routed netlist equal to the RTL          proof from the first edge     ``scripts/fold_copies``, equivalence check
+LOST holds at 65,535                     no wrap                       ``scripts/lost_saturation``
 ======================================== ============================= =============================================
 
 The floorplan rules are the utilisation, keep-outs, pin sides, macro orientation and routing layers. The fanout
