@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow at full size. Slack is setup at SS with 5% OCV and 20 ps uncertainty; hold is
 the worst of SS and FF. Area is the standard-cell area with every cell as placed, macros apart. A dash means the
-stage was not reached, so the figure does not exist yet. The routed row's area is its reported utilisation
-(69.5% of the 39,326 um2 core) less the macros, taps included; its slack is the flow's own on extracted parasitics.
+stage was not reached, so the figure does not exist yet. A routed row's area is its reported utilisation
+(69.5% or 70.0% of the 39,326 um2 core) less the macros, taps included; its slack is the flow's own on extracted
+parasitics.
 
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 run                         commit  stage reached     WNS ps   TNS ps    hold   overflow  DRC   area um2
@@ -12,6 +13,8 @@ run                         commit  stage reached     WNS ps   TNS ps    hold   
 first synthesis, LANES = 4  af9a446 synthesis         \-       \-        \-     \-        \-    \-
 placement, LANES = 3        a041d88 setup repair      +38.0    0         \-     \-        \-    14,934
 copies, chains, routing     e0c53fc routed, GDS       +23.1    0         +5.5   0         0     17,219
+power grid                  3753fa9 routed, GDS       +25.4    0         +5.5   0         0     17,219
+hold kept at 10 ps          08c13b5 routed, GDS       +25.4    0         +11.6  0         0     17,416
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 Records
@@ -21,3 +24,5 @@ Records
 - `Placement and placed timing <placement.rst>`_
 - `Clock trees, routing and hand-off <routing.rst>`_
 - `First whole sign-off run <signoff_first.rst>`_
+- `Power grid and static drop <power_grid.rst>`_
+- `Second whole sign-off run <signoff_second.rst>`_
