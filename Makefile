@@ -198,13 +198,20 @@ OWN_CHECKS := \
   "scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt"
 
 .PHONY: signoff own-checks
+# the whole sign-off run writes its figures to runs/signoff.csv (--record), at four jobs as the earlier whole
+# runs were made.
 signoff: all
 	status=0; \
-	signoff run signoff/ulse.toml -j 8 --out build/signoff/ulse || status=1; \
+	signoff run signoff/ulse.toml -j 4 --record --out build/signoff/ulse || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: all check-floorplan
+# the release bars, on the build that make signoff left
+.PHONY: release
+release:
+	signoff run signoff/ulse.toml -j 4 --release --out build/signoff/release
+
+own-checks: all check-floorplan equiv-route
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
