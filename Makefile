@@ -206,6 +206,14 @@ signoff: all
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# clock insertion, port skew and crossing window of the routed block, one corner a session (integration notes)
+.PHONY: clock-report
+clock-report: route
+	for corner in ss tt ff; do \
+	  scripts/clock_report $(BUILD)/final.v $(BUILD)/16_finish.spef $$corner > $(BUILD)/clock_report_$$corner.txt || exit 1; \
+	done
+	tail -n 3 $(BUILD)/clock_report_*.txt
+
 # the release bars, on the build that make signoff left
 .PHONY: release
 release:

@@ -6,10 +6,10 @@ of 12 users per cell from the modulator partition, delays each user by a fractio
 to window, rotates it by a Doppler phase, scales it, and sums the users of each cell into one sample stream for the
 radio-interface transport partition. The chip carries four instances, one per antenna port.
 
-One cell is processed by one lane. The parameter ``LANES`` (2 to 5, default 4) sets the number of lanes, and the
-first synthesis sets it to come nearest 84,000 cells. Each lane holds two frame-buffer macros
-(``fakeram_256x128``) and two accumulation-ring macros (``fakeregfile_128x64``), so the block at four lanes
-contains 16 macros. Ports, registers and the constants that the RTL fixes are specified in the interface
+One cell is processed by one lane. The parameter ``LANES`` (2 to 5, default 3) sets the number of lanes. The first
+synthesis set it to the count that comes nearest 84,000 cells (see Sizes). Each lane holds two frame-buffer macros
+(``fakeram_256x128``) and two accumulation-ring macros (``fakeregfile_128x64``), so the block at three lanes
+contains 12 macros. Ports, registers and the constants that the RTL fixes are specified in the interface
 specification (Uplink scenario engine: interface).
 
 
@@ -312,9 +312,10 @@ those, into the active context. The running delay and phase therefore go on accu
 written. The commit is a level handshake: the pending bit is held in ``clk_cfg`` until the lane's acknowledge level
 rises, and the lane drops its acknowledge when it sees pending low. A write to a pending user's shadow is refused,
 so a copy never takes half of an update. A core reset sets every user's RELOAD bit, and the next commit of that user
-copies every field, because the active context it fills has been cleared. Per lane there are sticky status flags
-and a lost-sample count. The shadow registers of a lane sit in its stripe, beside the active context that they
-load. The register map and every outcome at the registers are given in the interface specification (Registers).
+copies every field, because the active context it fills has been cleared. Per lane there are sticky status flags and
+a lost-sample count. The shadow registers of a lane are built with the lane, not with the shared logic, and are
+placed with the rest of the lane's logic. The register map and every outcome at the registers are given in the
+interface specification (Registers).
 
 
 Clocks, resets and modes
@@ -387,53 +388,99 @@ A stage therefore closes with at most about 525 ps of logic (546 ps with SLVT fl
 slack with at least about 382 ps. Every cut of the lane pipeline lies in that window except the two SRAM-read stages
 (the frame-buffer read and the ring read data register) and the drain's read data register, which are exempt. The
 lane pipeline runs from the frame-buffer read to the output register. The write side and the port registers are held
-to the port budgets instead, and the stage table lists their slack apart with that reason. The rotator runs on SLVT
-where timing needs it, at about 12% of the cells.
+to the port budgets instead, and the stage table lists their slack apart with that reason. Synthesis maps to LVT
+alone, and the layout's setup repair swaps cells to SLVT wherever timing needs it. The routed layout of commit
+08c13b5 holds 7.4% SLVT cells (Second whole sign-off run).
 
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wide. The core is sized at 63% utilisation (standard cells and macros over the core
-area) from the first synthesis, with every flop counted at the area of its scan flop (``SDFHx1``, 0.3645 um2). With
-about 15,000 um2 of cells and 13,483 um2 of macros (8 x 16.72 x 84.0 and 8 x 8.36 x 33.6) the core area is about
-(15,000 + 13,483) / 0.63 = 45,210 um2, which at 3:2 is about 260 x 174 um. The outline is fixed at RTL freeze.
+The outline is a 3:2 rectangle, wide, and it is fixed at RTL freeze. The RTL is frozen at commit cd31c20 with
+``LANES`` = 3, and later RTL changes need a reason from a report, a review or a failing test. The core is sized at
+63% utilisation (standard cells and macros over the core area) from the synthesis of the frozen RTL, with every flop
+counted at the area of its scan flop (``SDFHx1``, 0.3645 um2). The die is 3:2 with the core 2.16 um inside it, and
+the core is rounded up to whole rows (0.27 um) and whole sites (0.054 um). The figures come from the size run in the
+run record First synthesis and the number of lanes, and every layout run has reported the same outline.
 
-The RTL is frozen at commit cd31c20, with ``LANES`` = 3. At the first synthesis of that RTL (79,998 cells, 14,656 um2
-of cells with every flop at scan size, and 10,112 um2 for the 12 macros) 63% utilisation gives a core of 243.972 x
-161.190 um and a die of 248.292 x 165.510 um. The core is under 172 um tall, so the six frame-buffer macros stand in
-one row along the north edge. Later RTL changes need a reason from a report, a review or a failing test.
+============ ================================================= ==========================================
+item         derivation                                        value
+============ ================================================= ==========================================
+cells        79,986 cells, of which 23,073 flops at scan size  14,656 um2
+macros       6 x 16.72 x 84.0 and 6 x 8.36 x 33.6              10,112 um2
+core needed  (14,656 + 10,112) / 0.63                          39,315 um2
+core         597 rows of 4,518 sites                           243.972 x 161.190 um, 39,326 um2, 62.98%
+die          core and 2.16 um on every side                    248.292 x 165.510 um, 41,095 um2
+============ ================================================= ==========================================
 
-Lanes are horizontal stripes, lane 0 at the north, and data flows from west to east. The two frame-buffer rows need a
-core at least 172 um tall (two macros and a channel). The north band (lanes 0 and 1) and the south band (lanes 2 and
-3) each hold their four frame-buffer macros in one row, one macro high, east of the west channel. If the 63% outline
-is shorter than 172 um, the eight frame-buffer macros go in one row along the north edge instead, with each lane's
-stripe below its pair. The floorplan check reports which case holds.
+Two rows of frame-buffer macros would need a core at least 172 um tall (two macro heights and a channel). The core
+is 161.19 um tall, so the six frame-buffer macros stand in one row along the north edge. The floorplan check
+reports which case holds.
 
-========================= ================================================================================
-region                    contents and size
-========================= ================================================================================
-west channel              at least 20 um wide: input registers, ``mod_ready`` and word assembly of each
-                          lane, beside its own pins
-frame-buffer wall         a lane's two macros face each other (west one mirrored) across a shared pin
-                          channel of about 8 um, and data crosses the wall over the macros on M5 to M7
-datapath                  east of the wall, each lane in its own stripe in pipeline order: sequencer and
-                          tap window, interpolator, rotator, gain
-ring                      near the east end of each stripe, a lane's two ring macros face each other (west
-                          one mirrored) with the read-add-write and drain logic in a gap of at least 18 um
-east channel              at least 18 um wide: output registers and ``tx_ready`` inputs of each lane,
-                          beside its pins
-========================= ================================================================================
+One frame-buffer row
+~~~~~~~~~~~~~~~~~~~~
+
+This is the built case. Coordinates are in um from the die's south-west corner, and the core starts at (2.16, 2.16).
+Data flows from west to east. Lane l's stripe is the l-th third of the core from the north (53.73 um high), and it
+holds the lane's ring pair and, at the die's edges, the lane's west and east pins.
+
+============================ =================================================================================
+region                       extent and contents
+============================ =================================================================================
+west channel                 20.52 um wide, the core's whole height: input registers, ``mod_ready`` and word
+                             assembly of each lane, beside its pins
+frame-buffer row             y 79.152 to 163.152, x 22.680 to 147.346: the three frame-buffer pairs side by
+                             side, lane 0 at the west
+logic                        the rest of the core, 77.0 um high south of the frame-buffer row and 98.8 um wide
+                             east of it: the lanes' sequencers, contexts, shadow registers and datapaths, and the
+                             shared logic
+ring pairs                   x 192.672 to 227.708, one pair centred in each lane's stripe, with the
+                             read-add-write and drain logic in the gap between its two macros
+east channel                 18.42 um wide, the core's whole height: output registers and ``tx_ready`` inputs
+                             of each lane, beside its pins
+============================ =================================================================================
+
+==== ======================================== ======================================== ========================
+lane frame-buffer pair, west macro (MY), x    frame-buffer pair, east macro (R0), x    ring pair, y
+==== ======================================== ======================================== ========================
+0    22.680 to 39.400                         47.466 to 64.186                         119.616 to 153.216
+1    64.260 to 80.980                         89.046 to 105.766                        65.904 to 99.504
+2    105.840 to 122.560                       130.626 to 147.346                       12.192 to 45.792
+==== ======================================== ======================================== ========================
+
+The west macro of each pair is mirrored (MY) and the east one upright (R0), so that their pin edges face each other
+across a shared pin channel. That channel is 8.07 um wide in a frame-buffer pair and 18.32 um in a ring pair, whose
+west macro spans x 192.672 to 201.032 and east macro x 219.348 to 227.708. Bank 0 of each pair is the west macro.
+Frame-buffer pairs stand back to back, 0.074 um apart, and the row's top lies 0.198 um below the core's north edge.
+
+The standard cells are placed without regions. The scripts fix the pins, the macros and the keep-outs, and a lane's
+logic is not held to its stripe. Utilisation rises from 62.98% at the floorplan to about 70% after routing, with
+taps, register copies, hold buffers and repair (Runs).
+
+Two frame-buffer rows
+~~~~~~~~~~~~~~~~~~~~~
+
+This case was not built. In a core at least 172 um tall, the frame-buffer pairs of the first (L + 1) / 2 lanes
+would stand in a north band along the core's north edge and the others in a south band along its south edge, each
+band in lane order from the west channel, with the logic between and east of the bands. The macro placement script
+and the floorplan check provide for this case, but no layout has been made with it.
+
+Rules for both cases
+~~~~~~~~~~~~~~~~~~~~
 
 Both macro types have their signal pins on the west edge (M4), so the mirrored west macro of each pair faces east.
-The macros' pin edges keep room for hold buffers, because every macro input needs about 40 ps of hold at FF.
-Every row is within 30 um of a tap. Rows beside macros are short, so the floorplan script places taps in them
-itself and the floorplan check holds it.
+The macros' obstructions cover M1 to M4, and routes cross them on M5 to M7. A soft blockage 2.16 um wide along every
+macro's pin edge keeps placed logic away, so that the hold buffers find room there later, because every macro input
+needs about 40 ps of hold at FF. The west channel is at least 20 um and the east channel and each ring gap at least
+18 um wide, so that their rows are long enough to get taps. Every row is within 30 um of a tap. Rows beside macros
+are short, so the floorplan script places taps in them itself (every 25 um, and at both ends of every row piece) and
+the floorplan check holds it.
 
 Pins are placed by side. The modulator streams are on the west edge and the transport ports on the east edge, each
 lane's pins beside its stripe, with ``tx_slot`` at the middle of the east edge. The AXI pins are at the middle of the
 south edge beside the AXI slave. Clocks are at the middle of the north edge, and resets and scan ports are spread
-along it. Signals route on M1 to M7. M8 and M9 belong to the chip grid and are left empty.
+along it. Signals route on M2 to M7, and M1 carries only the cells' pins and rails. M8 and M9 belong to the chip
+grid and are left empty.
 
 
 Power grid
@@ -447,12 +494,11 @@ specification's 2.5% of the supply on each rail (VDD and VSS each), measured fro
 rails. Of a chip budget of 5% per rail, the chip grid keeps the other 2.5% down to those pins. At the typical
 corner used for the drop analysis (0.7 V) the block's share is 17.5 mV.
 
-The cell power is estimated at about 40 mW and the macros at 40 mW (3 mW per frame buffer, 2 mW per ring bank). The
-cell current of about 57 mA spread over about 31,700 um2 of rows gives 1.8 uA/um2, and the pitches are derived at
-twice that density, 3.6 uA/um2. The resistances are those of the platform's RC settings (M1 70 ohm/um and M2
-46 ohm/um at 18 nm, M5 0.46 and M6 0.38 ohm per square, vias 17 ohm on V2 and V3, 12 ohm on V4 and V5, 8 ohm on
-V6). A line fed from both ends at
-spacing L with a load of i per um drops i r L^2 / 8 at its middle.
+The cell power is estimated at about 40 mW and the macros at 30 mW (3 mW per frame buffer, 2 mW per ring bank). The
+cell current of about 57 mA spread over the 28,519 um2 of rows in the core gives 2.0 uA/um2, and the pitches are
+derived at 3.6 uA/um2, 1.8 times that density. The resistances are those of the platform's RC settings (M1 70 ohm/um
+and M2 46 ohm/um at 18 nm, M5 0.46 and M6 0.38 ohm per square, vias 17 ohm on V2 and V3, 12 ohm on V4 and V5, 8 ohm
+on V6). A line fed from both ends at spacing L with a load of i per um drops i r L^2 / 8 at its middle.
 
 ================================ =============================== ============
 part                             size                            drop (mV)
@@ -469,14 +515,14 @@ total                                                            7.7
 The estimate uses 44% of the share, which leaves room for the power figure, which is itself an estimate. M7 straps
 are 544 nm wide at 10.8 um pitch per net.
 
-The workload draws about 151 mW, nearly twice the estimate, and the first layout, with M7 at 21.6 um, dropped 5.8%
-on VDD and 4.5% on VSS. Most of it lay at the ring macros. A ring macro's pins span 8.26 um, so a 5.4 um pitch per
-net gives one net a single strap over it, and on the east bank of each pair the second VDD strap landed on the pins'
-ends, where the grid drops the cuts. Each ring macro therefore gets an extra M5 strap in every gap between core
-straps over its pins, three per net in all, and M7 runs at half its former pitch. Straps of a macro grid, which
-would cut the core straps over the macro, left the router unable to reach the signal pins along the macro's pin
-edge (about 570 violations that did not clear), so the extra straps belong to the core grid. Over the frame-buffer
-macros the core straps stay as they are.
+The workload draws about 151 mW, about twice the estimate and 103 mW of it in the memories, and the first layout,
+with M7 at 21.6 um, dropped 5.8% on VDD and 4.5% on VSS. Most of it lay at the ring macros. A ring macro's pins span
+8.26 um, so a 5.4 um pitch per net gives one net a single strap over it, and on the east bank of each pair the
+second VDD strap landed on the pins' ends, where the grid drops the cuts. Each ring macro therefore gets an extra M5
+strap in every gap between core straps over its pins, three per net in all, and M7 runs at half its former pitch.
+Straps of a macro grid, which would cut the core straps over the macro, left the router unable to reach the signal
+pins along the macro's pin edge (about 570 violations that did not clear), so the extra straps belong to the core
+grid. Over the frame-buffer macros the core straps stay as they are.
 
 Clock structure
 ---------------
@@ -541,16 +587,43 @@ count runs through buffers and inverters to the sinks.
 Sizes
 -----
 
-========================================================================== =====================
-part                                                                       cells (estimate)
-========================================================================== =====================
-lane: multipliers (interpolator and gain)                                  3,000
-lane: rotator and angle pipeline                                           3,500
-lane: active context, shadow context and tail store, with selects          9,500
-lane: pipeline, ring, drain, write side, sequencer                         3,000
-one lane                                                                   19,000
-shared: AXI, register decode, slot timing, reset and strobe trees          8,000
-four lanes                                                                 84,000
-========================================================================== =====================
+``LANES`` was set by the first synthesis to the lane count whose cell count comes nearest 84,000, the size planned
+for four lanes. Three lanes gave 79,998 cells and four gave 106,073 (First synthesis and the number of lanes), so
+``LANES`` is 3. The sign-off cell limit, 168,000, is twice that 84,000.
 
-The sign-off cell limit is twice this estimate.
+The table gives the size of each part at three lanes, measured by the size run in the same run record, a synthesis
+of the frozen RTL. A lane part's figures are the sum over the three lanes, which differ by less than 1% (26,149 to
+26,387 cells). Area is the synthesised standard-cell area, before the scan flops and the layout's buffers, and for
+the macros their LEF outline. The split between neighbouring parts is less exact than the totals, as the run record
+explains.
+
+================================================== =================== ======== ========= ==========
+part                                               module              cells    registers area (um2)
+================================================== =================== ======== ========= ==========
+lanes: write side, port registers and tag check    ``ulse_write_side`` 1,136    534       220.3
+lanes: frame-buffer read, macro ports, tap window  ``ulse_fb_read``    6,852    1,611     1,095.3
+lanes: tail store                                  ``ulse_tail_store`` 3,852    3,456     1,047.0
+lanes: sequencer, burst staging, last position     ``ulse_sequencer``  9,647    1,971     1,598.0
+lanes: active contexts                             ``ulse_context``    6,041    5,400     1,650.0
+lanes: shadow registers, commit and status         ``ulse_shadow``     11,936   5,415     2,197.7
+lanes: Farrow interpolator                         ``ulse_interp``     14,505   1,428     1,843.9
+lanes: angle pipeline                              ``ulse_angle``      2,548    465       345.6
+lanes: CORDIC rotator                              ``ulse_rotator``    10,938   780       1,367.8
+lanes: gain                                        ``ulse_gain``       5,406    360       689.5
+lanes: alignment registers of the datapath         ``ulse_datapath``   792      396       132.9
+lanes: ring, read-add-write, forwarding, drain     ``ulse_ring``       3,603    939       516.1
+lanes: east port, round and saturate, flags        ``ulse_east``       811      168       111.6
+lanes: buffers at the lane's top level             ``ulse_lane``       821      0         41.9
+three lanes                                                            78,888   22,923    12,857.6
+one lane, mean                                                         26,296   7,641     4,285.9
+shared: AXI slave                                  ``ulse_axi``        381      116       60.6
+shared: slot unit                                  ``ulse_slot``       57       14        7.7
+shared: reset and strobe trees                     ``ulse``            660      20        50.1
+shared, all                                                            1,098    150       118.4
+standard cells                                                         79,986   23,073    12,976.0
+memory macros                                                          12       \-        10,112.3
+block                                                                  79,998   23,073    23,088.3
+================================================== =================== ======== ========= ==========
+
+With every flop counted at its scan flop's area, the standard cells take 14,656 um2 (see Floorplan). The per-user
+state (active contexts, shadow registers and tail store) holds 62% of a lane's registers.
