@@ -105,6 +105,15 @@ $(VIEWS_STAMP): | $(16_finish_STAMP)
 	$(call run_pnr,flow/abstract.tcl,$(BUILD)/views_abstract.log)
 	@touch $@
 
+# the model check must refuse a model that has lost the arcs of one output
+.PHONY: test-view-check
+test-view-check: views
+	rm -rf $(BUILD)/view_check_cut && mkdir -p $(BUILD)/view_check_cut
+	LIBERTY=$(BUILD)/views/ulse_ss.lib BAD_LIBERTY=$(BUILD)/view_check_cut/ulse_ss.lib tclsh tests/cases/cut_output_arc.tcl
+	! VIEW_CHECK_DIR=$(BUILD)/view_check_cut scripts/view_check $(BUILD)/view_check_cut/ulse_ss.lib \
+	  $(BUILD)/views/ulse_ff.lib $(BUILD)/final.v $(BUILD)/16_finish.spef > $(BUILD)/view_check_cut/check.log 2>&1
+	grep "^MISS  SS east out setup: timed in only one of the model and the block: tx_data\[0\]$$" $(BUILD)/view_check_cut/check.log
+
 # routed picture
 ROUTE_PICTURE_KEY := $(call key,flow/route_picture.tcl,$(16_finish_KEY))
 ROUTE_PICTURE_STAMP := $(STAMPS)/route_picture.$(ROUTE_PICTURE_KEY)
@@ -195,7 +204,8 @@ OWN_CHECKS := \
   "scripts/scan_shift $(BUILD)/final.v" \
   "scripts/reset_sim" \
   "scripts/lost_saturation" \
-  "scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt"
+  "scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt" \
+  "scripts/view_check $(BUILD)/views/ulse_ss.lib $(BUILD)/views/ulse_ff.lib $(BUILD)/final.v $(BUILD)/16_finish.spef"
 
 .PHONY: signoff own-checks
 # the whole sign-off run writes its figures to runs/signoff.csv (--record), at four jobs as the earlier whole
@@ -206,20 +216,12 @@ signoff: all
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# clock insertion, port skew and crossing window of the routed block, one corner a session (integration notes)
-.PHONY: clock-report
-clock-report: route
-	for corner in ss tt ff; do \
-	  scripts/clock_report $(BUILD)/final.v $(BUILD)/16_finish.spef $$corner > $(BUILD)/clock_report_$$corner.txt || exit 1; \
-	done
-	tail -n 3 $(BUILD)/clock_report_*.txt
-
 # the release bars, on the build that make signoff left
 .PHONY: release
 release:
 	signoff run signoff/ulse.toml -j 4 --release --out build/signoff/release
 
-own-checks: all check-floorplan equiv-route
+own-checks: all views check-floorplan equiv-route test-view-check
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \

@@ -40,6 +40,26 @@ and hold arcs of every input against its clock, the clock-to-output arcs, and th
 pins as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. No TT model is written. The two SPEF views are
 one extraction, because the kit has one set of RC rules.
 
+A top must apply its on-chip variation derate (5% each way on cells and nets) to the block's model as to any cell.
+The model's check arcs already hold the derate, but its clock-to-output arcs carry one launch latency for both
+bounds, and without the derate they read 10 to 27 ps optimistic at SS and 9 to 12 ps at FF. ``scripts/view_check``,
+run by ``make signoff``, times both models in a top of one instance with the functional budgets and the general
+derates, and compares each interface's worst setup and hold slack with the routed block's. On the layout of
+08c13b5 every interface agreed within 10 ps:
+
+====== ======================================== ==========================================================
+corner largest difference, model less block     cause
+====== ======================================== ==========================================================
+SS     -8.2 ps (scan inputs, setup)              the top counts its budgets from the model's clock insertion
+                                                 bounds, 5 to 8 ps from the block's reference register
+SS     +5.7 ps (west, east and scan outputs,     the same
+       setup)
+FF     -2.6 ps (south inputs, setup)             the same
+====== ======================================== ==========================================================
+
+Hold agreed within 3.6 ps at SS and 0.6 ps at FF. The check fails on a model that has lost one output's arcs
+(``make test-view-check``).
+
 The hand-off constraints are the functional and shift constraints as the flow timed them on the clock trees. Every
 port delay there is referenced to a named register near the mean clock arrival of its clock
 (``lane_stripe[2].u_lane.u_context.g_user[0].main_q[100]$_DFF_P_/CLK`` for ``clk_core``,
