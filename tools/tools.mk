@@ -30,8 +30,7 @@ endef
 # equivalence of netlist $(2) with the RTL, in folder $(1) under the build, with job lines $(3)
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs below. The
 # RTL holds an x constant (gatesyn ref's findings), so an x of the RTL may take any value. The layout rewires
-# scan_out to the chains, so the port leaves the reference and the netlist's copy alike. Registers that synthesis
-# renamed after the RTL reading take back the names of its stages, which guide the proof.
+# scan_out to the chains, so the port leaves the reference and the netlist's copy alike.
 LIBERTY = $(shell tclsh <<< 'source flow/platform.tcl; puts $$liberty_files')
 EQUIV_BUDGET ?= 1800
 define run_equiv
@@ -41,9 +40,6 @@ $(SYNTH) ref --top ulse $(addprefix --lib ,$(LIBERTY)) -G LANES=$(LANES) -o $$di
 perl -0pe 's{(module\s+ulse\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}se; \
   s{\boutput\s+(\[\d+:0\]\s+)?scan_out\s*;}{wire $$1scan_out;}' $(2) > $$dir/in/netlist.v; \
 grep -q "^ *wire \[[0-9]*:0\] scan_out;" $$dir/in/netlist.v || { echo "no scan_out port in $(2)"; exit 1; }; \
-RENAMES=$(BUILD)/synth_renamed.txt perl -pi -e 'BEGIN { open(my $$f, "<", $$ENV{RENAMES}) or die "$$ENV{RENAMES}: $$!"; \
-  while (<$$f>) { my ($$r, $$o) = split; $$own{$$r} = $$o if defined $$o } } \
-  s/\\([^\s\$$]+)(\$$_[A-Z0-9_]+_)/"\\" . ($$own{$$1} \/\/ $$1) . $$2/ge' $$dir/in/netlist.v; \
 cp -r $(BUILD)/synth_stages $$dir/in/stages; \
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
