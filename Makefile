@@ -18,7 +18,7 @@ endif
 key = $(shell { echo '$(2)'; for file in $(1); do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16)
 STAMPS := $(BUILD)/stamps
 
-SYNTH_KEY := $(call key,$(RTL) constraints/ulse_func.sdc tools/synth.tcl tools/tools.mk flow/platform.tcl flow/register_names.txt,$(LANES) $(TOOL_VERSIONS))
+SYNTH_KEY := $(call key,$(RTL) constraints/ulse_func.sdc tools/synth.tcl tools/tools.mk flow/platform.tcl,$(LANES) $(TOOL_VERSIONS))
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_KEY)
 
 LAYOUT_STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan 7_global_place 7a_clone 7b_stitch 8_repair 9_detail_place 10_repair_timing
