@@ -10,11 +10,12 @@ parasitics.
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 run                         commit  stage reached     WNS ps   TNS ps    hold   overflow  DRC   area um2
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
-first synthesis, LANES = 4  af9a446 synthesis         \-       \-        \-     \-        \-    \-
+first synthesis, 2-5 lanes  af9a446 synthesis         \-       \-        \-     \-        \-    \-
 placement, LANES = 3        a041d88 setup repair      +38.0    0         \-     \-        \-    14,934
 copies, chains, routing     e0c53fc routed, GDS       +23.1    0         +5.5   0         0     17,219
 power grid                  3753fa9 routed, GDS       +25.4    0         +5.5   0         0     17,219
 hold kept at 10 ps          08c13b5 routed, GDS       +25.4    0         +11.6  0         0     17,416
+names of the RTL reading    87d0153 routed, GDS       +24.4    0         +10.1  0         0     17,377
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 Records
@@ -26,3 +27,4 @@ Records
 - `First whole sign-off run <signoff_first.rst>`_
 - `Power grid and static drop <power_grid.rst>`_
 - `Second whole sign-off run <signoff_second.rst>`_
+- `Register pairing in the rtl check <rtl_pairing.rst>`_
