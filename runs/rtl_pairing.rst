@@ -16,7 +16,7 @@ the project shared the machine.
 ============================== =========== ========= =========== ============ ============ ============ =========
 run                            layout      retimed   RTL only    netlist only registers    outputs      time
 ============================== =========== ========= =========== ============ ============ ============ =========
-nothing listed                 08c13b5     none      235         636          19,525 of    5 of 143     4,295 s
+nothing listed                 3753fa9     none      235         636          19,525 of    5 of 143     4,295 s
                                                                               23,840 differ differ
 58 patterns                    08c13b5     58        \-          \-           18,656 of    143 of 143   4,726 s
                                                                               24,116 proved proved
@@ -69,7 +69,9 @@ sides without a partner (``command_valid[k]``, ``lane_stripe[k].status_clear_mas
 the registers of the second kind, and registers that had paired before, such as ``fetch_select`` and
 ``s1_select``, lost their partners. Which name the check gives an RTL register, and which registers it pairs,
 thus changes with the netlist's names, and registers of the same name and the same next state are left unpaired.
-The renaming was withdrawn (commits 2d2563e and ea698a1), so the layout is again the one of 08c13b5.
+The renaming was withdrawn (commits 2d2563e and ea698a1), so the layout is again the one of 08c13b5. The layouts
+of 3753fa9 and 08c13b5 differ only by the hold buffers of the ECO stage, which leave every register name as it
+was.
 
 Outcome
 -------
