@@ -27,4 +27,5 @@ Records
 - `First whole sign-off run <signoff_first.rst>`_
 - `Power grid and static drop <power_grid.rst>`_
 - `Second whole sign-off run <signoff_second.rst>`_
+- `Third whole sign-off run <signoff_third.rst>`_
 - `Register pairing in the rtl check <rtl_pairing.rst>`_
