@@ -7,8 +7,9 @@ modulator's streams on its west edge, sends its sums to the transport partition 
 over AXI4-Lite on its south edge, and takes its clocks, resets and scan ports on its north edge. Ports, registers
 and the cycle behaviour at them are specified in the interface specification (Uplink scenario engine: interface).
 
-Every figure below is of the routed layout of commit 08c13b5, which is the layout of the second whole sign-off run
-(``runs/signoff_second.rst``), and names the run or the command that measured it. Commands are given from the
+Every figure below is of the routed layout of commit 08c13b5, which is the layout of the second and third whole
+sign-off runs (``runs/signoff_second.rst``, ``runs/signoff_third.rst``) and of release 1.0, whose build gives the
+same ``final.def`` byte for byte. Each figure names the run or the command that measured it. Commands are given from the
 checkout, with ``build`` linked to the build folder.
 
 
