@@ -10,24 +10,31 @@ withdrawn. This record gives what the check paired in each run, and why the rtl 
 Runs
 ----
 
-All three runs are ``signoff run signoff/ulse.toml --only rtl`` on an ``--out`` of their own, while other runs of
-the project shared the machine.
+The first three runs are ``signoff run signoff/ulse.toml --only rtl`` on an ``--out`` of their own, while other
+runs of the project shared the machine. The last two are the rtl check inside the two sign-off runs of release 1.0
+(Release 1.0), on the same build.
 
-============================== =========== ========= =========== ============ ============ ============ =========
-run                            layout      retimed   RTL only    netlist only registers    outputs      time
-============================== =========== ========= =========== ============ ============ ============ =========
-nothing listed                 3753fa9     none      235         636          19,525 of    5 of 143     4,295 s
-                                                                              23,840 differ differ
-58 patterns                    08c13b5     58        \-          \-           18,656 of    143 of 143   4,726 s
-                                                                              24,116 proved proved
-names of the RTL reading       87d0153     none      253         1,314        19,791 of    6 of 143     5,169 s
-                                                                              23,898 differ differ
-============================== =========== ========= =========== ============ ============ ============ =========
+============================ ========= ======== ======== ========= ========================= ============ =========
+run                          layout    retimed  RTL only netlist   registers                 outputs      time
+                                                         only
+============================ ========= ======== ======== ========= ========================= ============ =========
+nothing listed               3753fa9   none     235      636       19,525 of 23,840 differ   5 of 143     4,295 s
+                                                                                             differ
+58 patterns                  08c13b5   58       \-       \-        18,656 of 24,116 proved   143 of 143   4,726 s
+                                                                                             proved
+names of the RTL reading     87d0153   none     253      1,314     19,791 of 23,898 differ   6 of 143     5,169 s
+                                                                                             differ
+release 1.0, make signoff    08c13b5   none     195      591       19,550 of 23,872 differ   5 of 143     8,374 s
+                             (9d38e86)                                                       differ
+release 1.0, make release    08c13b5   none     227      621       19,513 of 23,843 differ   5 of 143     8,787 s
+                             (9d38e86)                                                       differ
+============================ ========= ======== ======== ========= ========================= ============ =========
 
 "RTL only" and "netlist only" count the registers of each side that the check left without a partner. With 58
 patterns the check passed, with 5,460 of 74,147 compare points resting on 64 random runs of 20,000 cycles, and it
 took 8,990 s inside the second whole sign-off run. The macro inputs followed the registers: 284 of 1,710 differed
-in the first run, none in the second and 279 in the third.
+in the first run, none in the second and 279 in the third. The two runs of release 1.0 read the same RTL and the
+same layout and still paired different numbers of registers, so the check's pairing does not repeat.
 
 Unpaired registers
 ------------------

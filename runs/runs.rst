@@ -29,3 +29,4 @@ Records
 - `Second whole sign-off run <signoff_second.rst>`_
 - `Third whole sign-off run <signoff_third.rst>`_
 - `Register pairing in the rtl check <rtl_pairing.rst>`_
+- `Release 1.0 <release_1_0.rst>`_
