@@ -216,6 +216,14 @@ signoff: all
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# cells, flops and area of each part at LANES lanes, for the plan's size table
+.PHONY: part-sizes
+part-sizes:
+	mkdir -p $(BUILD)/parts
+	$(SYNTH) tools/synth_parts.tcl lanes=$(LANES) out=$(BUILD)/parts sdc=constraints/ulse_func.sdc threads=4 \
+	  $(addprefix rtl=,$(RTL)) > $(BUILD)/parts/synth.log 2>&1 || { tail -20 $(BUILD)/parts/synth.log; exit 1; }
+	scripts/part_sizes $(BUILD)/parts/synth_paths.v $(BUILD)/parts/synth_cells.rpt | tee $(BUILD)/parts/part_sizes.txt
+
 # the release bars, on the build that make signoff left
 .PHONY: release
 release:

@@ -43,8 +43,9 @@ every module while still optimising across the module borders, grouped the cells
 the netlist flat with the module path in every cell name. It gave the same cells, registers and area, in 32 s, and
 the cells were counted by path. The per-part table is in the plan (Sizes). Synthesis decides which module takes a
 cell that it has merged across a border, so the split between neighbouring parts is less exact than the totals.
-The two netlists hold the same count of every cell type, but their equality was not proven, and the wrapper
-script of the second run is not kept in the repository.
+The two netlists hold the same count of every cell type, but their equality was not proven. ``make part-sizes``
+repeats the second run (``tools/synth_parts.tcl``) and counts its cells by part (``scripts/part_sizes``); at commit
+540a4bb it gave the same table in 30 s.
 
 ================================= ================= =========================
 figure                            planned           measured
