@@ -135,11 +135,13 @@ proc clone_flop {flop} {
   lassign [fanout_tree $output 0] sinks cells
   set entries {}
   set port_net NULL
+  set port_nets {}
   foreach sink $sinks {
     lassign $sink object inverted
     if {[string match *dbBTerm $object]} {
       set port_net [$object getNet]
       if {$port_net ne $output && !$inverted} { error "$name drives port [$object getName] through buffers" }
+      if {$port_net ni $port_nets} { lappend port_nets $port_net }
       set box [$object getBBox]
       lappend entries [list $object $inverted [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [sink_slack $object]]
       continue
@@ -158,10 +160,22 @@ proc clone_flop {flop} {
   foreach inst $cells {
     set net [output_net $inst]
     odb::dbInst_destroy $inst
-    if {$net ne "NULL" && $net ne $output && $net ne $port_net} { odb::dbNet_destroy $net }
+    if {$net ne "NULL" && $net ne $output && $net ni $port_nets} { odb::dbNet_destroy $net }
   }
 
+  # a flop that drives several ports keeps all of them, each inverted one on an inverter of its own
   set groups [split_sinks $entries]
+  set extra_port_nets {}
+  if {[llength $port_nets] > 1} {
+    set ports [lsearch -all -inline -glob -index 0 $entries *dbBTerm]
+    set groups [lmap group $groups { lsearch -all -inline -not -glob -index 0 $group *dbBTerm }]
+    set groups [lsearch -all -inline -not -exact $groups {}]
+    set groups [linsert $groups 0 [concat $ports [lindex $groups 0]]]
+    foreach entry $ports {
+      set net [[lindex $entry 0] getNet]
+      if {[lindex $entry 1] && $net ne $port_net && $net ni $extra_port_nets} { lappend extra_port_nets $net }
+    }
+  }
   set centres [lmap group $groups { mean_location $group }]
   lassign [centre $flop] flop_x flop_y
   set own 0
@@ -219,6 +233,18 @@ proc clone_flop {flop} {
     $inverter setLocation [expr {$x - [$::inverter_master getWidth] / 2}] [expr {$y - [$::inverter_master getHeight] / 2}]
     $inverter setPlacementStatus PLACED
     incr ::inverters
+    if {$copy ne $flop} continue
+    set port_index 0
+    foreach extra_net $extra_port_nets {
+      set inverter [odb::dbInst_create $block $::inverter_master "${inverter_name}_port[incr port_index]"]
+      [$inverter findITerm A] connect $net
+      [$inverter findITerm Y] connect $extra_net
+      set box [[lindex [$extra_net getBTerms] 0] getBBox]
+      $inverter setLocation [expr {([$box xMin] + [$box xMax] - [$::inverter_master getWidth]) / 2}] \
+        [expr {([$box yMin] + [$box yMax] - [$::inverter_master getHeight]) / 2}]
+      $inverter setPlacementStatus PLACED
+      incr ::inverters
+    }
   }
   incr ::removed [llength $cells]
   return $copies
