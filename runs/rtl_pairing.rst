@@ -10,9 +10,12 @@ withdrawn. This record gives what the check paired in each run, and why the rtl 
 Runs
 ----
 
-The first three runs are ``signoff run signoff/ulse.toml --only rtl`` on an ``--out`` of their own, while other
-runs of the project shared the machine. The last two are the rtl check inside the two sign-off runs of release 1.0
-(Release 1.0), on the same build.
+The runs are ``signoff run signoff/ulse.toml --only rtl`` on an ``--out`` of their own, while other runs of the
+project shared the machine, but for the two sign-off runs of release 1.0 (Release 1.0) and the fourth whole run
+(Fourth whole sign-off run), which judged the same layout. The fourth whole run and the runs below it used
+version 1.6d of the sign-off command. The layout "own" is the experiment's own synthesis and layout, described
+below. The runs with renamed copies read the fourth whole run's ``final.def`` with only the copies' instance names
+changed.
 
 ============================ ========= ======== ======== ========= ========================= ============ =========
 run                          layout    retimed  RTL only netlist   registers                 outputs      time
@@ -28,6 +31,16 @@ release 1.0, make signoff    08c13b5   none     195      591       19,550 of 23,
                              (9d38e86)                                                       differ
 release 1.0, make release    08c13b5   none     227      621       19,513 of 23,843 differ   5 of 143     8,787 s
                              (9d38e86)                                                       differ
+fourth whole run             08c13b5   none     227      623       19,480 of 23,841 differ   5 of 143     8,685 s
+                             (01df3d2)                                                       differ
+synthesis for a register     own       none     242      753       19,877 of 23,755 differ   6 of 143     5,235 s
+check, names kept                                                                            differ
+synthesis for a register     own       none     209      1,201     16,974 of 23,870 differ   6 of 142     918 s
+check, register list                                                                         differ
+copies named ``X_cloneN``    08c13b5   none     235      636       19,524 of 23,840 differ   5 of 143     4,496 s
+                                                                                             differ
+copies named ``X_copyN``     08c13b5   none     235      636       19,524 of 23,840 differ   5 of 143     4,534 s
+                                                                                             differ
 ============================ ========= ======== ======== ========= ========================= ============ =========
 
 "RTL only" and "netlist only" count the registers of each side that the check left without a partner. With 58
@@ -80,12 +93,75 @@ The renaming was withdrawn (commits 2d2563e and ea698a1), so the layout is again
 of 3753fa9 and 08c13b5 differ only by the hold buffers of the ECO stage, which leave every register name as it
 was.
 
+Synthesis for a register-by-register check
+------------------------------------------
+
+The synthesis manual has a mode for proofs against a Yosys netlist of the same RTL, register by register, in which
+names, register kinds and all logic between registers agree with Yosys's, also in states that the design never
+reaches. The rtl check reads the RTL with Yosys (its run folder holds the read script), so this was the third
+attempt. Two synthesis runs were laid out in full and judged (settings in ``tools/README.rst``):
+
+- names kept: the RTL read and named as Yosys with slang reads it, values that the language leaves open filled as
+  Yosys fills them, and no rewrite that is hard to prove. Registers still kept one to one under their RTL names.
+- register list: the same, with the register names taken from a list written from a Yosys reading of the RTL
+  (flattened, each register named after the net that Yosys keeps for it), and equal or constant registers left to
+  go as in Yosys. Synthesis matched all but 468 of the list's 23,060 names.
+
+Both layouts routed clean (setup +21.9 and +30.1 ps, hold +22.4 and +26.4 ps at SS and +10.1 and +10.0 ps at FF).
+With the names kept the netlist was proved equal to the RTL by ``make equiv-synth`` and ``make equiv-route``. With
+the register list one register drove both ``cfg_awready`` and ``cfg_wready``, and the clone stage dropped the
+``cfg_awready`` pin, so the routed proof failed on the missing port. The clone stage was fixed (commit 8d2d193).
+Neither run paired more registers than the flow's own synthesis: 242 and 209 RTL registers stayed without a
+partner, against 227 in the fourth whole run, and the one-hot selects, ``pause_count`` and ``drain_phase`` were
+again left unpaired under the same name on both sides.
+
+What the unpaired registers read
+--------------------------------
+
+The fourth whole run's ``points.txt`` and ``final.v`` were read register by register::
+
+    scripts/unpaired_sources build/ulse/final.v build/signoff/ulse/rtl/points.txt
+
+Of the 1,237 register copies that the clone stage makes, the check paired 850 and
+left 387 without a partner. Every copy, paired or not, takes its data from the same net as its original, through
+buffers and inverters of the same parity, and for each original the check paired either all of its copies or
+none. Of the 623 netlist registers without a partner, 307 read only paired registers and ports in their data
+cones:
+
+======================================================= =====
+unpaired netlist register, data cone all paired          count
+======================================================= =====
+register copy of the clone stage                        290
+scan lockup latch (test only, held by ``scan_en`` = 0)  9
+bit of ``user_shadow[1].drift`` or ``[2].phase``        8
+======================================================= =====
+
+The other 316 read at least one unpaired register. The copies of ``rst_core_lane_q`` and ``rst_cfg_shadow_q``
+are among the 290, and the synchronous resets of the lanes and shadows come from them. ``ctl1_select[3]`` of lane
+0 reads nothing unpaired but a copy of ``rst_core_lane_q[0]``, ``pause_count`` reads itself and such a copy,
+``status_clear_mask`` a copy of ``rst_cfg_shadow_q``, and ``u_axi.state`` itself and a copy of ``u_axi.write``.
+The leading cause is thus copies that the check does not pair although their data is their original's, and a
+counter or state register that reads one cannot be paired even under its own name.
+
+Names of the copies
+-------------------
+
+The clone stage names a copy after its original with ``_cloneN`` behind synthesis's type tag
+(``p15_gain[0]$_DFF_P__clone1``). Two runs read the fourth whole run's layout with the copies renamed to
+``p15_gain[0]_clone1$_DFF_P_`` and ``p15_gain[0]_copy1$_DFF_P_``, so that the check strips the tag and sees the
+original's name with a suffix, the second in synthesis's own style for register copies. The check printed the new
+names and left 235 RTL and 636 netlist registers without a partner in both runs. Every copy that the fourth whole
+run had left unpaired stayed unpaired, and five more (copies of ``tap_select[1]`` in lane 0) joined them, within
+the spread that the check shows on one layout. The names of the copies are therefore not what the check goes by.
+
 Outcome
 -------
 
-The rtl item stands in ``signoff/pending`` with a reason that starts with ``tool:``. The routed netlist is proved
-equal to the RTL by ``make equiv-route``: ``scripts/fold_copies`` folds each register copy into its original after
-checking that it takes the same data, clock and scan enable, and the equivalence checker proves the folded
-netlist against the RTL in about a minute. That proof holds from the first clock edge and excludes the copies'
-own power-up state. Only two attempts were made on the pairing, the list of retimed registers and the names of the
-RTL reading. A third, such as a synthesis whose register names follow a Yosys netlist of the RTL, was not tried.
+The rtl item stands in ``signoff/pending`` with a reason that starts with ``tool:``. The sign-off command's help
+says that cloned registers are handled, but 387 copies whose data is their original's stay unpaired, and the
+registers behind them cannot be proved. Three attempts were made: the list of retimed registers, the names of the
+RTL reading, and a synthesis built for a register-by-register check against Yosys, with the copies' names tried
+as well. None closed the item. The routed netlist is proved equal to the RTL by ``make equiv-route``:
+``scripts/fold_copies`` folds each register copy into its original after checking that it takes the same data,
+clock and scan enable, and the equivalence checker proves the folded netlist against the RTL in about a minute.
+That proof holds from the first clock edge and excludes the copies' own power-up state.

@@ -16,7 +16,12 @@ copies, chains, routing     e0c53fc routed, GDS       +23.1    0         +5.5   
 power grid                  3753fa9 routed, GDS       +25.4    0         +5.5   0         0     17,219
 hold kept at 10 ps          08c13b5 routed, GDS       +25.4    0         +11.6  0         0     17,416
 names of the RTL reading    87d0153 routed, GDS       +24.4    0         +10.1  0         0     17,377
+Yosys-style, names kept     scratch routed, GDS       +21.9    0         +10.1  0         0     17,271
+Yosys-style, register list  scratch routed, GDS       +30.1    0         +10.0  0         0     17,125
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
+
+The two scratch rows were built from commit 01df3d2 with the synthesis settings of Register pairing in the rtl
+check, and were not committed. The fourth whole run rebuilt the layout of commit 08c13b5.
 
 Records
 -------
@@ -30,3 +35,4 @@ Records
 - `Third whole sign-off run <signoff_third.rst>`_
 - `Register pairing in the rtl check <rtl_pairing.rst>`_
 - `Release 1.0 <release_1_0.rst>`_
+- `Fourth whole sign-off run <signoff_fourth.rst>`_
