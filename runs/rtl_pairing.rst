@@ -125,7 +125,8 @@ The fourth whole run's ``points.txt`` and ``final.v`` were read register by regi
 Of the 1,237 register copies that the clone stage makes, the check paired 850 and
 left 387 without a partner. Every copy, paired or not, takes its data from the same net as its original, through
 buffers and inverters of the same parity, and for each original the check paired either all of its copies or
-none. Of the 623 netlist registers without a partner, 307 read only paired registers and ports in their data
+none. The originals differ in one respect: 91 of the 121 whose copies stay unpaired take their data straight from
+another register (through one inverter), and none of the 85 whose copies pair does. Of the 623 netlist registers without a partner, 307 read only paired registers and ports in their data
 cones:
 
 ======================================================= =====
