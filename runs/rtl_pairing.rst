@@ -15,7 +15,7 @@ project shared the machine, but for the two sign-off runs of release 1.0 (Releas
 (Fourth whole sign-off run), which judged the same layout. The fourth whole run and the runs below it used
 version 1.6d of the sign-off command. The layout "own" is the experiment's own synthesis and layout, described
 below. The runs with renamed copies read the fourth whole run's ``final.def`` with only the copies' instance names
-changed.
+changed, and the last run read it with every copy folded into its original.
 
 ============================ ========= ======== ======== ========= ========================= ============ =========
 run                          layout    retimed  RTL only netlist   registers                 outputs      time
@@ -41,6 +41,10 @@ copies named ``X_cloneN``    08c13b5   none     235      636       19,524 of 23,
                                                                                              differ
 copies named ``X_copyN``     08c13b5   none     235      636       19,524 of 23,840 differ   5 of 143     4,534 s
                                                                                              differ
+copies named ``X$cloneN``    08c13b5   none     235      636       19,524 of 23,840 differ   5 of 143     3,788 s
+                                                                                             differ
+copies folded                08c13b5   none     0        6         22,096 of 23,078 proved,  143 of 143   698 s
+                                                                   the rest on random cycles proved
 ============================ ========= ======== ======== ========= ========================= ============ =========
 
 "RTL only" and "netlist only" count the registers of each side that the check left without a partner. With 58
@@ -148,19 +152,42 @@ Names of the copies
 -------------------
 
 The clone stage names a copy after its original with ``_cloneN`` behind synthesis's type tag
-(``p15_gain[0]$_DFF_P__clone1``). Two runs read the fourth whole run's layout with the copies renamed to
-``p15_gain[0]_clone1$_DFF_P_`` and ``p15_gain[0]_copy1$_DFF_P_``, so that the check strips the tag and sees the
-original's name with a suffix, the second in synthesis's own style for register copies. The check printed the new
-names and left 235 RTL and 636 netlist registers without a partner in both runs. Every copy that the fourth whole
+(``p15_gain[0]$_DFF_P__clone1``). Three runs read the fourth whole run's layout with the copies renamed to
+``p15_gain[0]_clone1$_DFF_P_``, ``p15_gain[0]_copy1$_DFF_P_`` and ``p15_gain[0]$clone1$_DFF_P_``, so that the
+check strips the tag and sees the original's name with a suffix, the second in synthesis's own style for register
+copies, the third with the original's name up to the first ``$``. The check printed the new names and left 235 RTL
+and 636 netlist registers without a partner in each run. Every copy that the fourth whole
 run had left unpaired stayed unpaired, and five more (copies of ``tap_select[1]`` in lane 0) joined them, within
 the spread that the check shows on one layout. The names of the copies are therefore not what the check goes by.
+
+Copies folded
+-------------
+
+The last run read the same layout with every copy folded into its original, as ``make equiv-route`` does
+before its proof::
+
+    scripts/fold_copies build/ulse/final.def folded/build/ulse/final.def
+
+in a scratch checkout whose ``build/ulse`` held the folded DEF and the synthesised netlist. The check then
+passed::
+
+    PASS  rtl          7 of 7 items passed, 698 s
+            note: not a full proof: 982 of 71077 compare points rest on 20000 random cycles
+            (lane_stripe[0].u_lane.u_datapath.u_gain.p16_part_i[0], ...)
+
+The next states of 22,096 of 23,078 registers were proved and the other 982 rest on 64 random runs of 20,000
+cycles without a difference. These are the partial products of the interpolator's and gain stage's multipliers,
+which the check's help expects to rest on random runs. Clocks and resets of all 23,073 registers and all 1,710
+macro inputs were proved, and only six scan lockup latches had no partner. So the
+layout's logic and names pair register by register with the RTL, and the copies alone keep the check open.
 
 Outcome
 -------
 
 The rtl item stands in ``signoff/pending`` with a reason that starts with ``tool:``. The sign-off command's help
 says that cloned registers are handled, but 387 copies whose data is their original's stay unpaired, and the
-registers behind them cannot be proved. Three attempts were made: the list of retimed registers, the names of the
+registers behind them cannot be proved. The same layout with its copies folded passes the check. The copies are
+required, since no flop may drive more than 32 sinks after cloning. Three attempts were made: the list of retimed registers, the names of the
 RTL reading, and a synthesis built for a register-by-register check against Yosys, with the copies' names tried
 as well. None closed the item. The routed netlist is proved equal to the RTL by ``make equiv-route``:
 ``scripts/fold_copies`` folds each register copy into its original after checking that it takes the same data,
