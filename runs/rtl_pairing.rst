@@ -15,7 +15,7 @@ project shared the machine, but for the two sign-off runs of release 1.0 (Releas
 (Fourth whole sign-off run), which judged the same layout. The fourth whole run and the runs below it used
 version 1.6d of the sign-off command. The layout "own" is the experiment's own synthesis and layout, described
 below. The runs with renamed copies read the fourth whole run's ``final.def`` with only the copies' instance names
-changed, and the last run read it with every copy folded into its original.
+changed, and the last two runs read it with some copies rebuilt and with every copy folded into its original.
 
 ============================ ========= ======== ======== ========= ========================= ============ =========
 run                          layout    retimed  RTL only netlist   registers                 outputs      time
@@ -42,6 +42,8 @@ copies named ``X_cloneN``    08c13b5   none     235      636       19,524 of 23,
 copies named ``X_copyN``     08c13b5   none     235      636       19,524 of 23,840 differ   5 of 143     4,534 s
                                                                                              differ
 copies named ``X$cloneN``    08c13b5   none     235      636       19,524 of 23,840 differ   5 of 143     3,788 s
+                                                                                             differ
+copies store the complement  08c13b5   none     235      636       19,521 of 23,840 differ   5 of 143     3,412 s
                                                                                              differ
 copies folded                08c13b5   none     0        6         22,096 of 23,078 proved,  143 of 143   698 s
                                                                    the rest on random cycles proved
@@ -180,6 +182,11 @@ cycles without a difference. These are the partial products of the interpolator'
 which the check's help expects to rest on random runs. Clocks and resets of all 23,073 registers and all 1,710
 macro inputs were proved, and only six scan lockup latches had no partner. So the
 layout's logic and names pair register by register with the RTL, and the copies alone keep the check open.
+
+One more run probed the only trait found in the originals whose copies stay unpaired. In a scratch edit of the
+same ``final.def``, each of the 215 copies whose data came through one inverter from another register's output
+took that output itself, so that it stores the complement, and a new inverter behind it gave its loads the value
+they had. The check left the same 235 RTL and 636 netlist registers without a partner.
 
 Outcome
 -------
