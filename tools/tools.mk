@@ -27,6 +27,12 @@ define run_floorplan_check
 LAYOUT=$(1) $(PNR) -exit scripts/floorplan_check 2>&1 | grep -v "^read \|^generated-by"; exit $${PIPESTATUS[0]}
 endef
 
+# hold buffers by class, scripts/hold_classes: $(1) pass, $(2) layout, $(3) output, its log beside it
+define run_hold_classes
+HOLD_PASS=$(1) HOLD_LAYOUT=$(2) HOLD_OUT=$(3) HOLD_BUFFERS=$(BUILD)/hold_buffers.txt $(PNR) -threads $(THREADS) -exit scripts/hold_classes \
+  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
 # equivalence of netlist $(2) with the RTL, in folder $(1) under the build, with job lines $(3)
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs below. The
 # RTL holds an x constant (gatesyn ref's findings), so an x of the RTL may take any value. The layout rewires
