@@ -39,7 +39,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 # clock trees to the finished layout
 # these stages time both modes at both corners, so their keys also hold the shift constraints and the shared
 # corner and report scripts. Each stage leaves a line of figures in its .rpt.
-ROUTE_STAGES := 11_cts 12_cts_repair 13_global_route 14_detail_route 15_eco 16_finish
+ROUTE_STAGES := 11_cts 11a_restitch 12_cts_repair 13_global_route 14_detail_route 15_eco 16_finish
 ROUTE_INPUTS := flow/platform.tcl flow/scenes.tcl flow/stage_report.tcl constraints/ulse_func.sdc constraints/ulse_shift.sdc
 define route_stage
 $(1)_KEY := $$(call key,$(call stage_script,$(1)) $(ROUTE_INPUTS),$$($(previous)_KEY) $(CTS_ARGS))
@@ -133,14 +133,15 @@ synth: $(SYNTH_STAMP)
 floorplan: $(6_scan_STAMP)
 place: $(REPORT_STAMP)
 
+# the placed layout keeps the chains of the stitch after global placement
 check-floorplan: place
-	$(call run_floorplan_check,$(BUILD)/10_repair_timing.odb)
+	SCAN_CHAINS=$(BUILD)/scan_chains_placed.txt $(call run_floorplan_check,$(BUILD)/10_repair_timing.odb)
 
 # the check must refuse a layout whose first frame-buffer macro is turned
 test-floorplan-check: place
 	LAYOUT=$(BUILD)/10_repair_timing.def BAD_LAYOUT=$(BUILD)/turned_macro.def \
 	  QT_QPA_PLATFORM=offscreen openroad -exit tests/cases/turned_macro.tcl > $(BUILD)/turned_macro.log 2>&1
-	! LAYOUT=$(BUILD)/turned_macro.def openroad -exit scripts/floorplan_check > $(BUILD)/turned_macro_check.log 2>&1
+	! SCAN_CHAINS=$(BUILD)/scan_chains_placed.txt LAYOUT=$(BUILD)/turned_macro.def openroad -exit scripts/floorplan_check > $(BUILD)/turned_macro_check.log 2>&1
 	grep "^MISS  frame_buffer_pairs" $(BUILD)/turned_macro_check.log
 
 # equivalence with the RTL: the synthesised netlist, and the placed and routed ones in functional mode
@@ -170,6 +171,19 @@ test-fold-copies: route
 	! scripts/fold_copies $(BUILD)/miswired_copy.def $(BUILD)/miswired_copy.v > $(BUILD)/miswired_copy_fold.log 2>&1
 	grep "^fold_copies: fail, 1 copies differ" $(BUILD)/miswired_copy_fold.log
 
+# hold buffers by the end that they serve, with those ends' hold before repair (after the scan chains are stitched
+# anew on the clock trees); the table goes into runs/hold_recovery.rst
+.PHONY: hold-classes test-hold-classes
+hold-classes: route
+	$(call run_hold_classes,buffers,$(BUILD)/16_finish.odb,$(BUILD)/hold_buffers.txt)
+	$(call run_hold_classes,slack,$(BUILD)/11a_restitch.odb,$(BUILD)/hold_classes.txt)
+	sed -n '/^class /,$$p' $(BUILD)/hold_classes.txt.log | tee $(BUILD)/hold_classes.rpt
+
+# the classification must refuse a layout without hold buffers
+test-hold-classes: route
+	! $(call run_hold_classes,buffers,$(BUILD)/11a_restitch.odb,$(BUILD)/hold_buffers_none.txt)
+	grep "^hold_classes: no hold buffers in" $(BUILD)/hold_buffers_none.txt.log
+
 # continuous integration
 # the testbench with coverage and mutants, the layout through detailed routing with its gate and proof, and the
 # early sign-off of the placed design
@@ -190,7 +204,7 @@ test-lost-saturation:
 	! scripts/lost_saturation $(BUILD)/lost_wraps/*.v > $(BUILD)/lost_wraps/check.log 2>&1
 	grep "^lost_saturation: fail" $(BUILD)/lost_wraps/check.log
 
-ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies
+ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies hold-classes test-hold-classes
 	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
 	signoff run signoff/ulse.toml -j 8 --early $(BUILD)/10_repair_timing.def --out build/signoff/ci_early
 

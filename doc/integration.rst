@@ -32,7 +32,7 @@ parasitics          ``views/ulse_ss.spef``,         ``views``    ``flow/timing_v
 netlist             ``views/ulse.v``                ``views``    ``flow/abstract.tcl``
 constraints, func   ``views/ulse_func.sdc``         ``views``    ``flow/abstract.tcl``
 constraints, shift  ``views/ulse_shift.sdc``        ``views``    ``flow/abstract.tcl``
-scan chain order    ``scan_chains.txt``             ``route``    ``flow/stitch.tcl``
+scan chain order    ``scan_chains.txt``             ``route``    ``flow/restitch.tcl``
 =================== =============================== ============ ==============================================
 
 Each timing model is written in a session of its own corner (SS at 0.63 V and 100 C, FF), from the routed

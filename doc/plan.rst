@@ -529,9 +529,20 @@ Clock structure
 
 ``clk_core`` and ``clk_cfg`` enter at the middle of the north edge, and each gets its own tree. The two trees are
 built to equal insertion delay, so paths between the domains see little skew. The macros' clock pins hang on the
-register tree of ``clk_core``, so their insertion delay matches the registers'. Registers on port paths are held
-near the mean clock arrival, as the sign-off clock check requires. Clock gates sit at the leaves in front of the
-registers that they gate.
+register tree of ``clk_core``. Registers on port paths are held near the mean clock arrival, as the sign-off clock
+check requires. Clock gates sit at the leaves in front of the registers that they gate.
+
+Each macro gets a clock buffer of its own beside its clock pins. A ring macro's buffer is driven from the net that
+drives the nearest register leaf buffer, so the macro is clocked like the registers around it. Its read-add-write
+stage keeps only 26 to 39 ps of setup at SS, which leaves no room to move its clock. A frame-buffer macro's buffer
+is driven from the net two tree levels above that. Every frame-buffer input needs about 40 ps of hold at FF (50 ps
+in the typical-only Liberty, with its wider derate), and the registers that feed the inputs launch straight into
+the macro. With the clock taken at the leaf level the macro was clocked about 18 ps after those registers, and
+each input needed two to four hold cells. Two levels up clocks it up to 30 ps ahead of them at FF in lanes 0 and 1
+and level with them in lane 2. The frame-buffer write and read stages keep over 200 ps of setup at SS, so the
+earlier clock costs them nothing that matters. Three levels up is worse, because that net is a long trunk. The
+macro's buffer lengthened it, the macro was clocked later than from two levels, and the registers under the trunk
+moved later by about 30 ps.
 
 
 Scan and clock gating
@@ -540,6 +551,12 @@ Scan and clock gating
 Scan is full. Every flop becomes an ``SDFHx*`` scan flop after the floorplan. These flops have QN only, so the chains
 invert at every flop, and the scan shift simulation accounts for it. The flops are stitched by location after global
 placement into 16 chains whose lengths are within 10% of each other (the longest at most 1.1 times the shortest).
+Once the clock trees stand, each chain keeps its flops, its clock parts, its lockup latch and its ports, and is
+stitched anew in the order of the tree. The flops of one leaf follow one another, and the leaves follow branch by
+branch. A scan link within one leaf has no skew, and one between two leaves of one buffer sees only the timing's
+pessimism on their last stage. A link between leaves far apart in the tree sees about 12 ps of skew at FF from the
+5% derate alone, against about 17 ps between clock to output and the SI hold time with the 8 ps uncertainty, so
+such links needed a hold cell each when the chains followed location alone.
 Each chain stays in one clock domain unless a lockup latch (``DLLx1``, transparent while ``clk_cfg`` is low) joins a
 ``clk_cfg`` segment to the ``clk_core`` segment that follows it. ``scan_en`` is not registered: it drives a buffer
 tree to every scan flop and every clock gate. The RTL ties ``scan_out`` low, and the flow rewires the scan ports.

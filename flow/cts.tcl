@@ -46,8 +46,19 @@ foreach net [$block getNets] {
 }
 
 # macros on the register tree
-# each memory gets a buffer of its own beside its clock pins, driven from the same net as the nearest leaf
-# buffer. A memory clock pin loads like some fifty register clock pins, hence the large buffers.
+# each memory gets a buffer of its own beside its clock pins, large because a memory clock pin loads like some
+# fifty register clock pins. A ring macro's buffer hangs on the net of the nearest leaf buffer. A frame-buffer
+# macro's hangs two levels higher, since its inputs need about 40 ps of hold at FF and come straight from
+# registers; that clocks it up to 30 ps ahead of them, and its stages keep over 200 ps of setup at SS.
+set macro_clock_levels {fakeram_256x128 2 fakeregfile_128x64 0}
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
 set index 0
 dict for {macro pins} $macro_clock_pins {
   set box [[lindex $pins 0] getBBox]
@@ -63,7 +74,9 @@ dict for {macro pins} $macro_clock_pins {
       set nearest $leaf
     }
   }
-  foreach iterm $pins { $iterm connect [[$nearest findITerm A] getNet] }
+  set levels [dict get $macro_clock_levels [[$macro getMaster] getName]]
+  set clock_net [tree_net_above [[$nearest findITerm A] getNet] $levels]
+  foreach iterm $pins { $iterm connect $clock_net }
   set cell [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
   set load_pins [lmap iterm $pins { get_pins "[$macro getName]/[[$iterm getMTerm] getName]" }]
   insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

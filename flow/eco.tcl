@@ -40,7 +40,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   # new and changed cells take the global router's estimates, every other net keeps its extraction
   global_route -start_incremental
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 }
-  repair_timing -hold -hold_margin $hold_target
+  repair_hold -hold_margin $hold_target
   detailed_placement
   check_placement -verbose
 

@@ -11,10 +11,11 @@ set_routing_layers -clock M4-M7
 global_route -congestion_report_file $build_dir/13_global_route_congestion.rpt -verbose
 
 # repair on the global routes
-# extraction took up to 4 ps off the hold slack of 95% of the ends, and the ECO stage repairs what it leaves
+# extraction took up to 4 ps off the hold slack of 95% of the ends, and the ECO stage repairs what it leaves. Setup
+# aims at the block's 20 ps, since detailed routing has moved the worst path by up to 4 ps either way.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 20
+repair_hold -hold_margin 8 -setup_margin 20
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -23,3 +23,14 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+
+# hold cells
+# hold repair may use the kit's hold buffers HB1xp67 to HB4xp67 (LVT), which give the most delay for their area:
+# in the FF library at 20 ps input slew and 1 fF, HB4xp67 delays about 35 ps for the area of a BUFx4, which
+# delays 19 ps, and BUFx2 14 ps. Every other repair keeps them barred with the other xp cells.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}

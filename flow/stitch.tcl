@@ -92,7 +92,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # so that skew between the two trees cannot break hold in shift. The port buffers that held scan_out low now
 # take the last flop of each chain.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
-set chain_file [open $build_dir/scan_chains.txt w]
+set chain_file [open $build_dir/scan_chains_placed.txt w]
 puts $chain_file "# chain scan_in scan_out length domains lockups inversion, then one line a cell from scan_in to scan_out"
 set wire_total 0.0
 set lengths {}
