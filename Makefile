@@ -144,6 +144,19 @@ test-floorplan-check: place
 	! SCAN_CHAINS=$(BUILD)/scan_chains_placed.txt LAYOUT=$(BUILD)/turned_macro.def openroad -exit scripts/floorplan_check > $(BUILD)/turned_macro_check.log 2>&1
 	grep "^MISS  frame_buffer_pairs" $(BUILD)/turned_macro_check.log
 
+# the chains that the routed layout hands on, as scan_chains.txt lists them, against the chain rules; the stitch
+# after the clock trees sets them, and routing only adds hold cells on the links
+.PHONY: check-chains test-chain-check
+check-chains: route
+	$(call run_floorplan_check,$(BUILD)/11a_restitch.odb)
+
+# the check must refuse a chain that shifts from clk_cfg into clk_core without its lockup latch
+test-chain-check: route
+	LAYOUT=$(BUILD)/11a_restitch.def BAD_LAYOUT=$(BUILD)/bypassed_lockup.def \
+	  openroad -exit tests/cases/bypassed_lockup.tcl > $(BUILD)/bypassed_lockup.log 2>&1
+	! LAYOUT=$(BUILD)/bypassed_lockup.def openroad -exit scripts/floorplan_check > $(BUILD)/bypassed_lockup_check.log 2>&1
+	grep "^MISS  scan_chains .*clk_cfg to clk_core at" $(BUILD)/bypassed_lockup_check.log
+
 # equivalence with the RTL: the synthesised netlist, and the placed and routed ones in functional mode
 # a register copy made for fanout powers up apart from its original, which no proof from a free start can settle.
 # scripts/fold_copies checks that each copy takes its original's data, clock and scan enable, and folds it into the
@@ -204,7 +217,7 @@ test-lost-saturation:
 	! scripts/lost_saturation $(BUILD)/lost_wraps/*.v > $(BUILD)/lost_wraps/check.log 2>&1
 	grep "^lost_saturation: fail" $(BUILD)/lost_wraps/check.log
 
-ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies hold-classes test-hold-classes
+ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies hold-classes test-hold-classes check-chains test-chain-check
 	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
 	signoff run signoff/ulse.toml -j 8 --early $(BUILD)/10_repair_timing.def --out build/signoff/ci_early
 
@@ -238,12 +251,20 @@ part-sizes:
 	  $(addprefix rtl=,$(RTL)) > $(BUILD)/parts/synth.log 2>&1 || { tail -20 $(BUILD)/parts/synth.log; exit 1; }
 	scripts/part_sizes $(BUILD)/parts/synth_paths.v $(BUILD)/parts/synth_cells.rpt | tee $(BUILD)/parts/part_sizes.txt
 
+# clock insertion, port skew and crossing window of the routed block, one corner a session (integration notes)
+.PHONY: clock-report
+clock-report: route
+	for corner in ss tt ff; do \
+	  scripts/clock_report $(BUILD)/final.v $(BUILD)/16_finish.spef $$corner > $(BUILD)/clock_report_$$corner.txt || exit 1; \
+	done
+	tail -n 3 $(BUILD)/clock_report_*.txt
+
 # the release bars, on the build that make signoff left
 .PHONY: release
 release:
 	signoff run signoff/ulse.toml -j 4 --release --out build/signoff/release
 
-own-checks: all views check-floorplan equiv-route test-view-check
+own-checks: all views check-floorplan check-chains equiv-route test-view-check
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
