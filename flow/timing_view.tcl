@@ -23,6 +23,11 @@ close $model_constraints
 set ::clock_tree_built 1
 read_sdc $build_dir/ulse_func_model.sdc
 
+# memory clocks
+# no port path passes through a memory, and the frame-buffer macros are clocked ahead of the registers, so the
+# memories' clock buffers stay out of the model's clock tree delays, which a top takes as the port registers'
+set_disable_timing [get_cells macro_clock_*]
+
 # parasitics and model
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/ulse_$corner.spef
