@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow at full size. Slack is setup at SS with 5% OCV and 20 ps uncertainty; hold is
 the worst of SS and FF. Area is the standard-cell area with every cell as placed, macros apart. A dash means the
 stage was not reached, so the figure does not exist yet. A routed row's area is its reported utilisation
-(69.5% or 70.0% of the 39,326 um2 core) less the macros, taps included; its slack is the flow's own on extracted
+(66.8% to 70.0% of the 39,326 um2 core) less the macros, taps included; its slack is the flow's own on extracted
 parasitics.
 
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
@@ -18,10 +18,16 @@ hold kept at 10 ps          08c13b5 routed, GDS       +25.4    0         +11.6  
 names of the RTL reading    87d0153 routed, GDS       +24.4    0         +10.1  0         0     17,377
 Yosys-style, names kept     scratch routed, GDS       +21.9    0         +10.1  0         0     17,271
 Yosys-style, register list  scratch routed, GDS       +30.1    0         +10.0  0         0     17,125
+chains by leaf, location    scratch routed            +19.4    0         +13.9  0         0     16,315
+the same, setup margin      scratch routed            +25.2    0         +14.0  0         0     16,275
+tree order, FB three levels scratch routed            +31.8    0         +14.0  0         0     16,236
+tree order, FB two levels   31c003c routed, GDS       +33.3    0         +13.7  0         0     16,157
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 The two scratch rows were built from commit 01df3d2 with the synthesis settings of Register pairing in the rtl
-check, and were not committed. The fourth whole run rebuilt the layout of commit 08c13b5.
+check, and were not committed. The fourth whole run rebuilt the layout of commit 08c13b5. The last four rows are
+the attempts of Hold-buffer recovery, each routed from the synthesis and placement of release 1.0; the scratch ones
+were built from the working tree before commit 31c003c and differ from it as that record says.
 
 Records
 -------
@@ -36,3 +42,5 @@ Records
 - `Register pairing in the rtl check <rtl_pairing.rst>`_
 - `Release 1.0 <release_1_0.rst>`_
 - `Fourth whole sign-off run <signoff_fourth.rst>`_
+- `Hold-buffer recovery (release 1.1) <hold_recovery.rst>`_
+- `Fifth whole sign-off run and release 1.1 <signoff_fifth.rst>`_
