@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work. Concrete cases were worked through it step
 by step (ordinary operation, limits, errors and mode changes, and the budgets), and only faults that a failing case
 shows were kept. Each was fixed in the specification, and no requirement was eased. A second review of the fixed plan
-found five more cases, S1 to S5.
+found five more cases, S1 to S5. A third review, apart from the change, worked cases through the clock structure
+and scan stitching of release 1.1 against the requirements and the changed plan, and found three, C1 to C3.
 
 Each row names the testbench run (``test=...``), the project's script or the sign-off check group that covers it.
 The testbench runs and scripts all exist and run in CI or in ``make signoff``. The results stand in the README's
@@ -175,3 +176,27 @@ table of targets and in the run records.
      - serious
      - The output is x(n-1-mu), so the delay at the ring is d + 1 + mu and is continuous.
      - ``test=delay_steps``
+   * - C1
+     - In the order of the tree, a link from a buffer's ungated flops into the first flop behind one of its clock
+       gates is captured later by the whole gate stage, which is real skew and about as large as the 17 ps a scan
+       link has at FF.
+     - minor
+     - Measured on release 1.1 rather than changed. None of the 1,134 scan inputs that got hold cells between two
+       leaves is captured on a leaf below its launch leaf: 326 join sibling leaves and 808 leaves of different
+       branches.
+     - ``make hold-classes``
+   * - C2
+     - The floorplan check judged only the placed chains, and the chains that the routed layout hands on met only
+       the shift simulation, which checks neither the 10% rule nor the clock parts and lockup latch.
+     - minor
+     - ``make check-chains`` runs the chain part of the floorplan check on the layout after the stitch on the
+       clock trees with the chain list handed on, and is seen to fail on a chain whose lockup latch is bypassed.
+     - ``make check-chains``, ``scripts/scan_shift``
+   * - C3
+     - The integration notes still said the chains are stitched by location and gave the memory clock pins as one
+       group at register insertion, while the frame-buffer pins of lanes 0 and 1 now arrive ahead of their
+       registers.
+     - minor
+     - The Test section describes the second stitch, and the Clocks table gives the frame-buffer and ring pins
+       apart, from the release 1.1 layout.
+     - ``make clock-report``, ``scripts/view_check``

@@ -2,15 +2,15 @@ Uplink scenario engine: integration
 ===================================
 
 The uplink scenario engine (ULSE) is a flat ASAP7 macro of 248.292 x 165.510 um with three lanes, 12 SRAM macros
-and about 106,000 placed cells. The chip carries four instances, one per antenna port. Each instance takes the
+and about 90,000 placed cells. The chip carries four instances, one per antenna port. Each instance takes the
 modulator's streams on its west edge, sends its sums to the transport partition from its east edge, is configured
 over AXI4-Lite on its south edge, and takes its clocks, resets and scan ports on its north edge. Ports, registers
 and the cycle behaviour at them are specified in the interface specification (Uplink scenario engine: interface).
 
-Every figure below is of the routed layout of commit 08c13b5, which is the layout of the second and third whole
-sign-off runs (``runs/signoff_second.rst``, ``runs/signoff_third.rst``) and of release 1.0, whose build gives the
-same ``final.def`` byte for byte. Each figure names the run or the command that measured it. Commands are given from the
-checkout, with ``build`` linked to the build folder.
+Every figure below is of the routed layout of release 1.1 (commit 31c003c), which is the layout of the fifth whole
+sign-off run (``runs/signoff_fifth.rst``), unless it names release 1.0, whose layout is that of commit 08c13b5.
+Each figure names the run or the command that measured it. Commands are given from the checkout, with ``build``
+linked to the build folder.
 
 
 Hand-off views
@@ -43,37 +43,39 @@ one extraction, because the kit has one set of RC rules.
 
 A top must apply its on-chip variation derate (5% each way on cells and nets) to the block's model as to any cell.
 The model's check arcs already hold the derate, but its clock-to-output arcs carry one launch latency for both
-bounds, and without the derate they read 10 to 27 ps optimistic at SS and 9 to 12 ps at FF. ``scripts/view_check``,
-run by ``make signoff``, times both models in a top of one instance with the functional budgets and the general
-derates, and compares each interface's worst setup and hold slack with the routed block's. On the layout of
-08c13b5 every interface agreed within 10 ps:
+bounds, and without the derate they read 10 to 27 ps optimistic at SS and 9 to 12 ps at FF on release 1.0.
+``scripts/view_check``, run by ``make signoff``, times both models in a top of one instance with the functional
+budgets and the general derates, and compares each interface's worst setup and hold slack with the routed block's.
+The memories' clock buffers are left out of the model's clock tree delays, since no port path passes through a
+memory. With them in, the frame-buffer clocks, which run ahead of the registers, pulled the model's early
+``clk_core`` insertion down by 29 ps at SS, and the hold of every ``clk_core`` interface disagreed by up to 29 ps.
+On release 1.1 every interface agreed within 10 ps:
 
 ====== ======================================== ==========================================================
 corner largest difference, model less block     cause
 ====== ======================================== ==========================================================
-SS     -8.2 ps (scan inputs, setup)              the top counts its budgets from the model's clock insertion
-                                                 bounds, 5 to 8 ps from the block's reference register
-SS     +5.7 ps (west, east and scan outputs,     the same
-       setup)
-FF     -2.6 ps (south inputs, setup)             the same
+SS     -6.5 ps (south outputs, setup)            the top counts its budgets from the model's clock insertion
+                                                 bounds, a few ps from the block's reference register
+FF     -4.3 ps (scan inputs, setup)              the same
 ====== ======================================== ==========================================================
 
-Hold agreed within 3.6 ps at SS and 0.6 ps at FF. The check fails on a model that has lost one output's arcs
+Hold agreed within 2.9 ps at SS and 2.0 ps at FF. The check fails on a model that has lost one output's arcs
 (``make test-view-check``).
 
 The hand-off constraints are the functional and shift constraints as the flow timed them on the clock trees. Every
 port delay there is referenced to a named register near the mean clock arrival of its clock
-(``lane_stripe[2].u_lane.u_context.g_user[0].main_q[100]$_DFF_P_/CLK`` for ``clk_core``,
+(``lane_stripe[0].u_lane.u_datapath.p15_gain[0]$_DFF_P__clone2/CLK`` for ``clk_core``,
 ``lane_stripe[2].u_shadow.user_shadow[8].step[12]$_DFF_P_/CLK`` for ``clk_cfg``), so they serve a flat timing of
 the block and not a top that reads the models. The netlist has no fill and tap cells.
 
 The memories (``fakeram_256x128``, ``fakeregfile_128x64``) have LEF views only, so their cells are empty in the
-GDS, and a chip's DRC and LVS cannot cover them. They also have a typical-only Liberty view, which the flow reads at
-SS and FF under twice the block's derate (10% instead of 5%). The following figures rest on it and are estimates:
+GDS, and a chip's DRC and LVS cannot cover them. They also have a typical-only Liberty view, which the flow reads
+at SS and FF under twice the block's derate (10% instead of 5%). The following figures rest on it and are
+estimates:
 
 - Setup and hold of every path that starts or ends at a memory, all of them inside the block.
 - The insertion delay of the memory clock pins.
-- The memories' power, about 103 mW of the block's 151.5 mW, and with it the static drop.
+- The memories' power, about 103 mW of the block's 150.9 mW, and with it the static drop.
 - The two SRAM-read stages and the drain's read register in the stage table (``runs/stage_table.rst``).
 
 No port path passes through a memory, because every port is registered at its pin, so the port budgets, the port
@@ -83,8 +85,8 @@ slack and the clock figures of the registers below do not rest on the memory mod
 Outline and pins
 ----------------
 
-The core is inset 2.16 um from the outline on every side. The 360 signal pins are rectangles of 0.024 x 0.084 um
-at the outline, on M4 at the east and west edges and on M5 at the north and south edges. Every pin lies on a routing
+The core is inset 2.16 um from the outline on every side. The 360 signal pins are rectangles of 0.024 x 0.084 um at
+the outline, on M4 at the east and west edges and on M5 at the north and south edges. Every pin lies on a routing
 track of the platform's track definition (M4 at y = 0.012 + 0.048k, M5 at x = 0.012 + 0.048k, from the block's
 origin). Within a group the pin placer sets the order, which is not the bit order, so the LEF gives each pin's
 place. Positions are in um from the block's origin, at the centre of the pin. Lane 0 is the north stripe.
@@ -127,11 +129,11 @@ is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 ============ =========================== ========= ========= ======== ===================== =====================
 interface    ports                       clock     outside   inside   setup slack SS/TT/FF  hold slack SS/TT/FF
 ============ =========================== ========= ========= ======== ===================== =====================
-west         ``mod_*``                   clk_core  305 ps    373 ps   +126.5/+193.9/+231.9  +42.1/+25.6/+18.3
-east         ``tx_*``                    clk_core  441 ps    237 ps   +28.9/+85.8/+114.8    +49.2/+27.7/+19.2
-south        ``cfg_*``                   clk_cfg   610 ps    746 ps   +457.1/+538.8/+582.5  +47.0/+25.4/+15.5
-core reset   ``rst_core_n``              clk_core  305 ps    373 ps   +176.2/+228.8/+258.1  +52.3/+29.3/+18.5
-cfg reset    ``rst_cfg_n``               clk_cfg   610 ps    746 ps   +539.7/+597.1/+625.3  +63.8/+41.0/+26.7
+west         ``mod_*``                   clk_core  305 ps    373 ps   +97.7/+181.1/+224.3   +40.0/+25.4/+17.3
+east         ``tx_*``                    clk_core  441 ps    237 ps   +32.9/+90.4/+117.9    +49.0/+29.9/+18.8
+south        ``cfg_*``                   clk_cfg   610 ps    746 ps   +439.9/+527.7/+573.7  +63.0/+39.5/+23.3
+core reset   ``rst_core_n``              clk_core  305 ps    373 ps   +154.4/+215.8/+249.2  +65.1/+40.4/+27.0
+cfg reset    ``rst_cfg_n``               clk_cfg   610 ps    746 ps   +524.4/+586.2/+619.0  +72.0/+47.1/+29.7
 scan         ``scan_in``, ``scan_out``   shift     4 ns      6 ns
 ============ =========================== ========= ========= ======== ===================== =====================
 
@@ -143,38 +145,39 @@ samples, not a handshake.
 
 The slack columns are the worst over the paths from the group's inputs and to its outputs, measured by
 ``scripts/clock_report`` in one session a corner (see Clocks). Such a session takes, as the constraints do, the
-register nearest the mean arrival at its own corner as the reference. The second whole sign-off run, which takes
-one reference for its three corners, found the worst setup path of the block at SS from ``tx_slot`` to its pin
-register, at +26.6 ps.
+register nearest the mean arrival at its own corner as the reference. The fifth whole sign-off run, which takes
+one reference for its three corners, found the worst setup path of the block at SS from ``tx_ready[2]`` to its pin
+register, at +34.1 ps.
 
 
 Clocks
 ------
 
 ``clk_core`` has a period of 678 ps (1474.56 MHz). ``clk_cfg`` must be ``clk_core`` divided by two outside the
-block, with its rising edges on ``clk_core`` rising edges (either of the two phases) and a 50% duty cycle. The block
-contains no synchroniser. The constraints create both clocks at their pins with coincident rising edges (``clk_cfg``
-with the waveform 0 to 678 ps in 1356 ps), and time every path between the two domains over one ``clk_core`` period
-from those pin edges through each tree. The top's constraints should declare ``clk_cfg`` as a clock generated from
-``clk_core`` by division at its divider, so that the phase at the two pins is the real one.
+block, with its rising edges on ``clk_core`` rising edges (either of the two phases) and a 50% duty cycle. The
+block contains no synchroniser. The constraints create both clocks at their pins with coincident rising edges
+(``clk_cfg`` with the waveform 0 to 678 ps in 1356 ps), and time every path between the two domains over one
+``clk_core`` period from those pin edges through each tree. The top's constraints should declare ``clk_cfg`` as a
+clock generated from ``clk_core`` by division at its divider, so that the phase at the two pins is the real one.
 
 Each clock has its own tree from the middle of the north edge, and the two trees are built to equal insertion
-delay. The insertion delay of a clock pin is taken midway between the early and late arrival of the rising edge,
-as the port constraints take it, so that the 5% derate on either side drops out. It was measured with ``make
-clock-report``, which runs ``scripts/clock_report build/ulse/final.v build/ulse/16_finish.spef ss`` (and ``tt``,
-``ff``). The script reads the routed netlist, its extraction and the functional constraints in OpenSTA, one corner
-a session.
+delay. The insertion delay of a clock pin is taken midway between the early and late arrival of the rising edge, as
+the port constraints take it, so that the 5% derate on either side drops out. The figures are those of the release
+1.1 layout (commit 31c003c), measured with ``make clock-report``, which runs ``scripts/clock_report
+build/ulse/final.v build/ulse/16_finish.spef ss`` (and ``tt``, ``ff``). The script reads the routed netlist, its
+extraction and the functional constraints in OpenSTA, one corner a session.
 
 ======================================= ======= ======================= ======================= =======================
 sinks                                   count   SS mean (min to max)    TT mean (min to max)    FF mean (min to max)
 ======================================= ======= ======================= ======================= =======================
-``clk_core`` registers                  18,752  244.7 (235.2 to 256.0)  181.0 (173.6 to 188.9)  145.2 (137.1 to 153.3)
-``clk_cfg`` registers                   5,558   253.4 (244.5 to 259.6)  187.5 (181.8 to 192.5)  150.2 (145.4 to 155.8)
-memory read clock pins (``clk_core``)   12      252.2 (244.5 to 262.5)  186.3 (182.1 to 192.1)  149.4 (146.4 to 153.0)
-``clk_cfg`` mean less ``clk_core`` mean         +8.7                    +6.5                    +4.9
+``clk_core`` registers                  18,752  246.8 (236.5 to 259.6)  182.4 (173.4 to 193.0)  146.3 (136.8 to 156.3)
+``clk_cfg`` registers                   5,558   255.3 (245.1 to 263.3)  188.8 (182.6 to 193.7)  151.2 (145.9 to 156.8)
+frame-buffer clock pins (``clk_core``)  6       214.5 (204.8 to 221.0)  161.1 (154.3 to 166.1)  131.6 (126.5 to 135.8)
+ring read clock pins (``clk_core``)     6       257.6 (252.6 to 262.8)  189.0 (185.2 to 192.3)  150.7 (146.7 to 154.0)
+``clk_cfg`` mean less ``clk_core`` mean         +8.5                    +6.4                    +4.9
 ======================================= ======= ======================= ======================= =======================
 
-Times are in ps. The second whole sign-off run measured a clock skew of 20.3 ps and a port skew of 9.0 ps.
+Times are in ps. The fifth whole sign-off run measured a clock skew of 23.2 ps and a port skew of 10.2 ps.
 
 A top that reads the timing models sees the block's clock pins as sinks with the insertion delay above, and should
 balance them so that its own registers at the far end of each interface get their edge with the block's
@@ -184,11 +187,11 @@ the same command, is:
 =============== ======= ======= =======
 port registers  SS      TT      FF
 =============== ======= ======= =======
-west            6.9 ps  4.5 ps  4.7 ps
-east            6.0 ps  6.8 ps  7.9 ps
-south           6.1 ps  4.0 ps  3.0 ps
-``rst_core_n``  1.8 ps  2.1 ps  2.3 ps
-``rst_cfg_n``   6.8 ps  5.7 ps  4.8 ps
+west            7.2 ps  7.2 ps  8.1 ps
+east            8.2 ps  8.4 ps  9.3 ps
+south           6.8 ps  4.3 ps  3.3 ps
+``rst_core_n``  0.8 ps  0.1 ps  0.5 ps
+``rst_cfg_n``   4.6 ps  4.0 ps  3.5 ps
 =============== ======= ======= =======
 
 Phase of ``clk_cfg`` at the boundary
@@ -203,15 +206,15 @@ uncertainty, from the same command:
 =========================================== ========= ========= =========
 figure                                      SS        TT        FF
 =========================================== ========= ========= =========
-``clk_core`` to ``clk_cfg``, setup slack    +255.0    +378.7    +446.3
-``clk_core`` to ``clk_cfg``, hold slack     +70.5     +42.7     +25.9
-``clk_cfg`` to ``clk_core``, setup slack    +127.2    +281.6    +366.7
-``clk_cfg`` to ``clk_core``, hold slack     +52.4     +31.3     +20.8
-``clk_cfg`` may arrive before ``clk_core``  52.4      31.3      20.8
-``clk_cfg`` may arrive after ``clk_core``   70.5      42.7      25.9
+``clk_core`` to ``clk_cfg``, setup slack    +237.7    +365.3    +437.3
+``clk_core`` to ``clk_cfg``, hold slack     +81.9     +51.2     +33.2
+``clk_cfg`` to ``clk_core``, setup slack    +135.3    +287.8    +372.2
+``clk_cfg`` to ``clk_core``, hold slack     +52.3     +31.3     +21.3
+``clk_cfg`` may arrive before ``clk_core``  52.3      31.3      21.3
+``clk_cfg`` may arrive after ``clk_core``   81.9      51.2      33.2
 =========================================== ========= ========= =========
 
-Times are in ps. At FF the window is 20.8 ps early to 25.9 ps late, and a flat timing of the top reads these hold
+Times are in ps. At FF the window is 21.3 ps early to 33.2 ps late, and a flat timing of the top reads these hold
 slacks 4 to 6 ps worse (see Hold).
 
 Hold
@@ -223,16 +226,16 @@ reads its hold 4 to 6 ps worse than the block alone. That allowance is the flow'
 ====== ================= ================= ==================================
 corner sign-off hold     ``clock_report``  left after 4 to 6 ps at a flat top
 ====== ================= ================= ==================================
-SS     +28.9 ps          +29.8 ps          +22.9 to +24.9 ps
-TT     +17.2 ps          +18.2 ps          +11.2 to +13.2 ps
-FF     +11.0 ps          +11.6 ps          +5.0 to +7.0 ps
+SS     +32.8 ps          +32.9 ps          +26.8 to +28.8 ps
+TT     +20.9 ps          +21.8 ps          +14.9 to +16.9 ps
+FF     +13.4 ps          +13.7 ps          +7.4 to +9.4 ps
 ====== ================= ================= ==================================
 
-The sign-off column is the second whole sign-off run, which extracts the layout afresh. The ``clock_report`` column
+The sign-off column is the fifth whole sign-off run, which extracts the layout afresh. The ``clock_report`` column
 is the worst hold slack of its sessions on the flow's extraction (``16_finish.spef``), which also gives the flow's
-+29.8 ps (SS) and +11.6 ps (FF). The last column is taken from the sign-off figure. The worst hold paths at TT and
-FF are scan links between shadow registers. In the same sessions setup is +26.6 ps (SS), +85.8 ps (TT) and
-+114.8 ps (FF), against the sign-off run's +26.6, +85.2 and +114.2 ps.
++32.9 ps (SS) and +13.7 ps (FF). The last column is taken from the sign-off figure. The worst hold paths at TT and
+FF are scan links between two phase registers of one user context. In the same sessions setup is +32.9 ps (SS),
++90.4 ps (TT) and +117.9 ps (FF), against the sign-off run's +34.1, +90.2 and +117.8 ps.
 
 
 Resets and start-up
@@ -313,17 +316,18 @@ The straps of the two nets alternate 5.4 um apart (``flow/grid.tcl``). Below the
 0.288 um at 10.8 um, M5 straps of 0.12 um at 5.4 um with extra straps over the ring memories, and rails on M1 and
 M2 (``runs/power_grid.rst``).
 
-The block draws 151.5 mW on the testbench's workload (``test=workload``) at TT, in the second whole sign-off run.
+The block draws 150.9 mW on the testbench's workload (``test=workload``) at TT, in the fifth whole sign-off run.
 About 103 mW of it is the memories, an estimate. At 0.7 V that is about 216 mA per rail for one instance and
-0.87 A for four.
+0.86 A for four.
 
-The static drop from the M7 pins to the cell rails, in the second whole sign-off run, is:
+The static drop from the M7 pins to the cell rails, in the fifth whole sign-off run, is:
 
 ===== ================= ======= ========== ==========================================================
 rail  drop              limit   left       worst point
 ===== ================= ======= ========== ==========================================================
 VDD   1.76% (12.3 mV)   2.5%    0.74%      the west ring memory of lane 1
-VSS   2.11% (14.8 mV)   2.5%    0.39%      the north edge of lane 2's frame-buffer pin channel
+VSS   2.11% (14.8 mV)   2.5%    0.39%      the north edge of lane 2's frame-buffer pin channel, at a
+                                                  frame-buffer clock buffer
 ===== ================= ======= ========== ==========================================================
 
 The drop was solved with every M7 strap of a net held at the ideal supply along its whole length (22 VDD and 23
@@ -338,7 +342,9 @@ Test
 ----
 
 Scan is full. The 24,310 flops are ``SDFHx*`` scan flops with QN only, stitched by location after global
-placement into 16 chains of 1519 to 1520 flops. A chain of odd length inverts the shifted data. ``scan_en`` drives
+placement into 16 chains of 1519 to 1520 flops. Once the clock trees stand, each chain is stitched again in the
+order of the tree with the same flops, lockup latch and ports, so the order within a chain follows clock leaves
+rather than location. A chain of odd length inverts the shifted data. ``scan_en`` drives
 a buffer tree to every scan flop and to the test enable of every clock gate, so gated registers shift.
 
 ================================== ============================================================================
@@ -354,11 +360,11 @@ the others                         1519 flops, inverting
 ``build/ulse/scan_chains.txt`` lists each chain's cells from ``scan_in[k]`` to ``scan_out[k]``. In the shift mode
 (``constraints/ulse_shift.sdc``) the tester holds ``scan_en`` high and drives both clock pins with the same 100 MHz
 clock in phase, so the top must bypass its ``clk_cfg`` divider in test. The scan ports are timed at 40% of 10 ns
-each way, and the second whole sign-off run gave +4.77 ns of setup in shift at SS. In the functional mode
+each way, and the fifth whole sign-off run gave +4.76 ns of setup in shift at SS. In the functional mode
 ``scan_en`` must be held low, and the constraints set it to 0.
 
-``scripts/scan_shift build/ulse/final.v``, run for this document with the simulator on two threads, traced the 16
-chains through 24,310 of 24,310 scan flops and passed (every chain shifts 64 bits after its length). No capture mode
+``scripts/scan_shift build/ulse/final.v``, run on the release 1.1 layout, traced the 16 chains through 24,310 of
+24,310 scan flops and passed (every chain shifts 64 bits after its length). No capture mode
 is constrained and no test patterns exist, so there is no fault coverage figure.
 
 
