@@ -117,9 +117,10 @@ Not done or not checked
   to give, and the port registers sit at the mean clock arrival that the port budgets count from.
 - The frame-buffer inputs keep 492 cells. Lane 2's macros gained no advance, and the advance at SS was not
   measured apart from the sign-off clock figures.
-- The hold margins on estimated wires were not lowered. The ECO stage still adds 934 cells where extraction
-  takes the estimated slack below 10 ps, and no run measured how many of the earlier cells extraction would have
-  left unneeded.
+- The hold margins on estimated wires stay at 5 and 8 ps. A scratch run of layout D with 0 ps after the clock
+  trees and 4 ps on global routes, after commit 31c003c, ended with 2,967 hold cells (1,166, 948 and 853 by stage)
+  against 2,948, setup +27.6 ps and hold +13.2 ps at FF, because an HB1xp67 gives more delay than the margins
+  differ. The ECO stage still adds about 900 cells where extraction takes the estimated slack below 10 ps.
 - HB cells had been barred with the other xp cells for pin access. The router left no violation with 2,877 of
   them, and in the fifth whole sign-off run DRC found no violation and LVS passed.
 - The earlier frame-buffer clocks pulled the timing models' ``clk_core`` insertion down by 29 ps, and the view
