@@ -113,6 +113,11 @@ launch leaf.
 Not done or not checked
 -----------------------
 
+- The register-to-register class grew from 302 to 487 cells. Most of its ends are now the data inputs of gated
+  context registers (``main_q``, ``phase_q``) and the sequencer's ``commit_ack_q``, where release 1.0 had the write
+  side's ``word_q``. The ends below 10 ps before repair are as many as before (88, release 1.0 87), and the
+  context ends listed keep 16 to 18 ps, so they count here only because a cell counts in the class of most of its
+  ends. Why more cells serve these ends was not examined further.
 - The ring inputs (418 cells) and the port registers (376) were left as they were. The ring's clock has no setup
   to give, and the port registers sit at the mean clock arrival that the port budgets count from.
 - The frame-buffer inputs keep 492 cells. Lane 2's macros gained no advance, and the advance at SS was not
