@@ -97,7 +97,12 @@ sign-off check reads the hand-off views, so the sign-off figures above hold for 
 Release run
 -----------
 
-``make release`` was not run. A second whole run takes as long as this one, the machine runs one whole sign-off
-run at a time, and the two would not both end within the working session. Its bars are those of this run with
-nothing open, so the open rtl item alone would fail them, as it did for release 1.0, but that verdict was not
-produced here.
+``make release`` (``signoff run signoff/ulse.toml -j 4 --release --out build/signoff/release``) ran on the same
+build of the same clone, with the renewed ``runs/signoff.csv``, after this run and beside the CI dry run. It took
+1 h 54 min and ended::
+
+    SIGNOFF FAIL ulse (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+Every check but rtl passed, the record check included, and the release bars fail on the open rtl item alone, as
+for release 1.0.
