@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-LANES ?= 3
+LANES ?= 4
 BUILD ?= build/ulse
 RTL ?= $(sort $(wildcard rtl/*.v))
 

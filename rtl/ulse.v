@@ -1,5 +1,5 @@
 module ulse #(
-  parameter LANES = 3
+  parameter LANES = 4
 ) (
   input                   clk_core,
   input                   clk_cfg,
