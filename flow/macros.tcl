@@ -72,6 +72,13 @@ set east_channel 18.36
 set ring_gap 18.36
 set stripe_height [expr {$core_height / $lanes}]
 set ring_west_x [on_sites [expr {$core_x1 - $east_channel - 2 * $ring_width - $ring_gap}]]
+
+# the ring pair keeps the three-lane pair's place against the tracks and the M5 straps, whose pattern repeats
+# every 10.8 um. At two other places the router landed vias on the memories' M4 pins that broke spacing and
+# end-of-line rules against the memories' own supply pins, up to 1,231 violations along one pin edge of every pair.
+set ring_period 10.8
+set ring_phase 9.072
+set ring_west_x [expr {floor(($ring_west_x - $ring_phase) / $ring_period + 1e-6) * $ring_period + $ring_phase}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set y [on_rows [expr {$core_y1 - ($lane + 0.5) * $stripe_height - $ring_height / 2}]]
   place_pair $ring_banks($lane) $ring_west_x $y $ring_gap

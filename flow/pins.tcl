@@ -49,7 +49,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
   north_pin "scan_in\[$chain\]" [expr {($chain + 0.5) * $slot_width - 0.5}]
   north_pin "scan_out\[$chain\]" [expr {($chain + 0.5) * $slot_width + 0.5}]
 }
-north_pin rst_core_n [expr {4 * $slot_width}]
+
+# rst_core_n is registered at its pin, so it stands at the first slot boundary east of the macros along the north
+# edge, where there are rows
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set macro_east 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && double([$box yMax]) / $dbu > $core_top - 1.0} {
+    set macro_east [expr {max($macro_east, double([$box xMax]) / $dbu)}]
+  }
+}
+north_pin rst_core_n [expr {ceil(($macro_east + 1.0) / $slot_width) * $slot_width}]
 north_pin scan_en [expr {8 * $slot_width + 4.0}]
 north_pin rst_cfg_n [expr {12 * $slot_width}]
 

@@ -78,11 +78,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 proc chain_input_net {elements} { [lindex $elements 0 2] getNet }
 proc port_buffer {chain} {
   # from scan_out back through the port buffers to the one whose input a chain element drives
+  # a repair buffer that also drives logic belongs to the last flop's function, so the port path starts below it
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+  set input ""
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { error "scan_out\[$chain\] is not driven by a buffer" }
     set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads != 1 && $input ne ""} { return $input }
     if {$loads != 1} { error "scan_out\[$chain\]: buffer [[$driver getInst] getName] drives $loads loads" }
     set input [[$driver getInst] findITerm A]
     set source [[$input getNet] getFirstOutput]
