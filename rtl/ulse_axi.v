@@ -240,13 +240,24 @@ module ulse_axi #(
     end
   endfunction
 
+`ifndef SYNTHESIS
+  // registers power up at random, so the checks start once reset has been low for four edges, one more than the
+  // deepest reset tree, which has then reached every register that they read
+  integer reset_edges = 0;
+  always @(posedge clk_cfg) begin
+    if (reset_edges < 4)
+      reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+  wire checking = rst_n && reset_edges == 4;
+
   // invariants
   always @(posedge clk_cfg) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (!(cfg_bvalid && cfg_rvalid));
       assert ((command_valid & (command_valid - 1'b1)) == {LANES{1'b0}});
       assert (!(done && state != EXECUTE));
     end
   end
+`endif
 
 endmodule

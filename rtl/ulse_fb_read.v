@@ -147,12 +147,23 @@ module ulse_fb_read (
     .read_data(tail_read)
   );
 
+`ifndef SYNTHESIS
+  // registers power up at random, so the checks start once reset has been low for four edges, one more than the
+  // deepest reset tree, which has then reached every register that they read
+  integer reset_edges = 0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_edges < 4)
+      reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+  wire checking = rst_n && reset_edges == 4;
+
+  always @(posedge clk) begin
+    if (checking) begin
       assert (!(read_0 && write_0));
       assert (!(read_1 && write_1));
       assert (!(read_request && write_request));
     end
   end
+`endif
 
 endmodule

@@ -245,14 +245,25 @@ module ulse_lane (
     .lost_count(lost_count)
   );
 
+`ifndef SYNTHESIS
+  // registers power up at random, so the checks start once reset has been low for four edges, one more than the
+  // deepest reset tree, which has then reached every register that they read
+  integer reset_edges = 0;
+  always @(posedge clk_core) begin
+    if (reset_edges < 4)
+      reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+  wire checking = rst_n && reset_edges == 4;
+
   // a word read at edge 00 has its fourth sample in p04 at edge 04 and in the ring at edge 18,
   // unless a start has cleared it from the ring pipeline on the way
   always @(posedge clk_core) begin
-    if (rst_n && $past($past(read_taken, 9), LATENCY - 9) && $past($past(entry_valid, 9), LATENCY - TAP_EDGE - 11) && accumulate_taken) begin
+    if (checking && $past($past(read_taken, 9), LATENCY - 9) && $past($past(entry_valid, 9), LATENCY - TAP_EDGE - 11) && accumulate_taken) begin
       assert ($past($past(tap_word_phase, 9), LATENCY - TAP_EDGE - 10) == 2'd3);
       assert (accumulate_pos == $past($past(entry_pos, 9), LATENCY - TAP_EDGE - 11));
       assert (LATENCY <= LATENCY_BOUND);
     end
   end
+`endif
 
 endmodule

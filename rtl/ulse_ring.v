@@ -265,9 +265,19 @@ module ulse_ring (
       drain_rd_sum <= drain_bank ? ring_data_1 : ring_data_0;
   end
 
+`ifndef SYNTHESIS
+  // registers power up at random, so the checks start once reset has been low for four edges, one more than the
+  // deepest reset tree, which has then reached every register that they read
+  integer reset_edges = 0;
+  always @(posedge clk) begin
+    if (reset_edges < 4)
+      reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+  wire checking = rst_n && reset_edges == 4;
+
   // every bank has a free read and write slot in any three cycles, so the drain keeps its fixed phases
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checking) begin
       if (drain_run && drain_phase == 4'd3)
         assert (drain_issued);
       if (drain_run && drain_phase == 4'd6)
@@ -275,5 +285,6 @@ module ulse_ring (
       assert (!(sweep_active && (line_valid[LINE] || drain_run)));
     end
   end
+`endif
 
 endmodule

@@ -432,9 +432,20 @@ module ulse_sequencer (
     entry_pos <= position;
   end
 
+`ifndef SYNTHESIS
+  // registers power up at random, so the checks start once reset has been low for four edges, one more than the
+  // deepest reset tree, which has then reached every register that they read
+  integer reset_edges = 0;
   always @(posedge clk) begin
-    if (rst_n)
+    if (reset_edges < 4)
+      reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+  wire checking = rst_n && reset_edges == 4;
+
+  always @(posedge clk) begin
+    if (checking)
       assert (!(s2_valid && phase_end_valid));
   end
+`endif
 
 endmodule

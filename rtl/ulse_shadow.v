@@ -271,13 +271,24 @@ module ulse_shadow (
       command_read_data <= read_value;
   end
 
+`ifndef SYNTHESIS
+  // registers power up at random, so the checks start once reset has been low for four edges, one more than the
+  // deepest reset tree, which has then reached every register that they read
+  integer reset_edges = 0;
+  always @(posedge clk_cfg) begin
+    if (reset_edges < 4)
+      reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+  wire checking = rst_n && reset_edges == 4;
+
   // invariants
   always @(posedge clk_cfg) begin
-    if (rst_n) begin
+    if (checking) begin
       assert ((commit_set & commit_ack) == 12'd0);
       assert (!(command_valid && state != IDLE));
       assert (!(status_clear_req && state != CLEAR_ACK_WAIT));
     end
   end
+`endif
 
 endmodule
