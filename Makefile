@@ -208,6 +208,8 @@ ci-function:
 	signoff run signoff/ulse.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	scripts/lost_saturation
 	$(MAKE) test-lost-saturation
+	$(MAKE) test-assert-reset
+	$(MAKE) assert-reset
 
 # the LOST saturation run must fail on RTL whose LOST counter wraps
 .PHONY: test-lost-saturation
@@ -216,6 +218,18 @@ test-lost-saturation:
 	patch -s -p1 -d $(BUILD)/lost_wraps < tests/cases/lost_wraps.patch
 	! scripts/lost_saturation $(BUILD)/lost_wraps/*.v > $(BUILD)/lost_wraps/check.log 2>&1
 	grep "^lost_saturation: fail" $(BUILD)/lost_wraps/check.log
+
+# no RTL assertion fires from a random start, before or after the resets act
+.PHONY: assert-reset test-assert-reset
+assert-reset:
+	scripts/assert_reset
+
+# the check must fail on RTL with an assertion that no reset guards
+test-assert-reset:
+	rm -rf $(BUILD)/ungated_assertion && mkdir -p $(BUILD)/ungated_assertion && cp rtl/*.v $(BUILD)/ungated_assertion/
+	patch -s -p1 -d $(BUILD)/ungated_assertion < tests/cases/ungated_assertion.patch
+	! scripts/assert_reset $(BUILD)/ungated_assertion/*.v > $(BUILD)/ungated_assertion/check.log 2>&1
+	grep "^  ulse_east.v:[0-9]* in .*u_east: " $(BUILD)/ungated_assertion/check.log
 
 ci-layout: route check-floorplan test-floorplan-check equiv-synth equiv-route test-fold-copies hold-classes test-hold-classes check-chains test-chain-check
 	scripts/flow_gate $(BUILD)/final.def $(BUILD)/16_finish.spef $(BUILD)/16_finish_drc.rpt
