@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 # hold repair keeps the setup margin, or the longer hold cells take the setup that the repair just won. The ring
 # macros' inputs need 50 ps of hold, and the hold cells for them go in the room left at their pin edges.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 15 -skip_gate_cloning -skip_remap
 repair_hold -hold_margin 5 -setup_margin 15
 detailed_placement
 check_placement -verbose

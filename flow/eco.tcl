@@ -39,7 +39,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   # repair on extracted wires
   # new and changed cells take the global router's estimates, every other net keeps its extraction
   global_route -start_incremental
-  if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 }
+  if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_remap }
   repair_hold -hold_margin $hold_target
   detailed_placement
   check_placement -verbose

@@ -14,7 +14,7 @@ global_route -congestion_report_file $build_dir/13_global_route_congestion.rpt -
 # extraction took up to 4 ps off the hold slack of 95% of the ends, and the ECO stage repairs what it leaves. Setup
 # aims at the block's 20 ps, since detailed routing has moved the worst path by up to 4 ps either way.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_remap
 repair_hold -hold_margin 8 -setup_margin 20
 detailed_placement
 check_placement -verbose

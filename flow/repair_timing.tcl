@@ -7,10 +7,12 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # setup
-# sizing, flavour swaps and buffering on the legal placement, with ideal clocks, then legalised again
+# sizing, flavour swaps and buffering on the legal placement, with ideal clocks, then legalised again. From the
+# clone stage on, no repair copies gates or writes logic anew, since either can give a flop more sinks: a rewrite
+# on the global routes took one flop from 32 to 33.
 estimate_parasitics -placement
 set_opt_config -keep_sizing_vt 0
-repair_timing -setup
+repair_timing -setup -skip_gate_cloning -skip_remap
 detailed_placement
 check_placement -verbose
 
