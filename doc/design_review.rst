@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work. Concrete 
 by step (ordinary operation, limits, errors and mode changes, and the budgets), and only faults that a failing case
 shows were kept. Each was fixed in the specification, and no requirement was eased. A second review of the fixed plan
 found five more cases, S1 to S5. A third review, apart from the change, worked cases through the clock structure
-and scan stitching of release 1.1 against the requirements and the changed plan, and found three, C1 to C3.
+and scan stitching of release 1.1 against the requirements and the changed plan, and found three, C1 to C3. A
+fourth review, apart from the change, worked cases through the four-lane plan (area and pins against the outline,
+budgets across the edges and corners, the clock and power plans) and the first four-lane layout, and found five,
+F1 to F5.
 
 Each row names the testbench run (``test=...``), the project's script or the sign-off check group that covers it.
 The testbench runs and scripts all exist and run in CI or in ``make signoff``. The results stand in the README's
@@ -200,3 +203,40 @@ table of targets and in the run records.
      - The Test section describes the second stitch, and the Clocks table gives the frame-buffer and ring pins
        apart, from the release 1.1 layout.
      - ``make clock-report``, ``scripts/view_check``
+   * - F1
+     - The first four-lane route left 1,231 router violations (M4 spacing and end-of-line against the memory's own
+       supply pins) along the pin edge of every west ring memory, where release 1.1 routed clean. Only the ring
+       column's place against the M5 straps and tracks had changed.
+     - serious
+     - The ring pairs keep the three-lane pair's phase in the 10.8 um period of the M5 straps and tracks (west
+       memory at x 225.072). A place one site further west moved the violations to the east memories (756).
+       Detailed routing then ended with 0 violations.
+     - ``scripts/flow_gate`` in CI, sign-off routing
+   * - F2
+     - The power grid section kept three-lane inputs (30 mW of macros for 40, about 151 mW of workload for about
+       200), and its rows for the M6 straps and the M6 to M7 vias were worked for M7 at 21.6 um, giving 3.0 and 1.7
+       mV where the built 10.8 um gives 0.75 and 0.84.
+     - minor
+     - The section is restated for four lanes with the two rows recomputed (4.6 mV, 26% of the share), and the
+       measured drop of the four-lane layout is given beside it.
+     - sign-off ir
+   * - F3
+     - The clock structure section gave three-lane figures for the frame-buffer clocks (up to 30 ps ahead of their
+       registers in lanes 0 and 1, level in lane 2). At four lanes every frame-buffer macro is 19 to 33 ps ahead
+       of its registers at FF.
+     - minor
+     - The section gives the figures of the four-lane routed layout.
+     - ``make clock-report``, ``scripts/stage_table``
+   * - F4
+     - ``rst_core_n`` stood at x 71.5 on the north edge, over lane 1's west frame-buffer macro, where there is no
+       row, so its pin register sat 105 um east and 31 um south of the pin (release 1.1 had the same fault over its
+       frame-buffer row).
+     - minor
+     - The pin stands at the first slot boundary east of the macros along the north edge (x 107.24).
+     - four-lane layout record, distance from pin to register
+   * - F5
+     - The changed plan named no freeze commit, cited a run record that did not exist yet and kept the three-lane
+       SLVT share.
+     - minor
+     - The freeze commit, the run record and the four-lane figures are given.
+     - the run records

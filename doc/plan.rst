@@ -6,10 +6,10 @@ of 12 users per cell from the modulator partition, delays each user by a fractio
 to window, rotates it by a Doppler phase, scales it, and sums the users of each cell into one sample stream for the
 radio-interface transport partition. The chip carries four instances, one per antenna port.
 
-One cell is processed by one lane. The parameter ``LANES`` (2 to 5, default 3) sets the number of lanes. The first
-synthesis set it to the count that comes nearest 84,000 cells (see Sizes). Each lane holds two frame-buffer macros
-(``fakeram_256x128``) and two accumulation-ring macros (``fakeregfile_128x64``), so the block at three lanes
-contains 12 macros. Ports, registers and the constants that the RTL fixes are specified in the interface
+One cell is processed by one lane. The parameter ``LANES`` (2 to 5, default 4) sets the number of lanes, and the
+chip's plan gives four cells per antenna port. Each lane holds two frame-buffer macros (``fakeram_256x128``) and two
+accumulation-ring macros (``fakeregfile_128x64``), so the block at four lanes contains 16 macros. Release 1.1 was
+built at three lanes (see Sizes). Ports, registers and the constants that the RTL fixes are specified in the interface
 specification (Uplink scenario engine: interface).
 
 
@@ -396,74 +396,81 @@ alone, and the layout's setup repair swaps cells to SLVT wherever timing needs i
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wide, and it is fixed at RTL freeze. The RTL is frozen at commit cd31c20 with
-``LANES`` = 3, and later RTL changes need a reason from a report, a review or a failing test. The core is sized at
-63% utilisation (standard cells and macros over the core area) from the synthesis of the frozen RTL, with every flop
-counted at the area of its scan flop (``SDFHx1``, 0.3645 um2). The die is 3:2 with the core 2.16 um inside it, and
-the core is rounded up to whole rows (0.27 um) and whole sites (0.054 um). The figures come from the size run in the
-run record First synthesis and the number of lanes, and every layout run has reported the same outline.
+The outline is a 3:2 rectangle, wide, and it is fixed at RTL freeze. The four-lane RTL is frozen at commit fbf50c8
+with ``LANES`` = 4, and later RTL changes need a reason from a report, a review or a failing test. The core is sized
+at 63% utilisation (standard cells and macros over the core area) from the synthesis of the frozen RTL, with every
+flop counted at the area of its scan flop (``SDFHx1``, 0.3645 um2). The die is 3:2 with the core 2.16 um inside it,
+and the core is rounded up to whole rows (0.27 um) and whole sites (0.054 um), which leaves it at 62.86%. The
+figures come from the run record Four lanes: synthesis and outline, and the floorplan check holds the outline until
+the specification's limits take it.
 
 ============ ================================================= ==========================================
 item         derivation                                        value
 ============ ================================================= ==========================================
-cells        79,986 cells, of which 23,073 flops at scan size  14,656 um2
-macros       6 x 16.72 x 84.0 and 6 x 8.36 x 33.6              10,112 um2
-core needed  (14,656 + 10,112) / 0.63                          39,315 um2
-core         597 rows of 4,518 sites                           243.972 x 161.190 um, 39,326 um2, 62.98%
-die          core and 2.16 um on every side                    248.292 x 165.510 um, 41,095 um2
+cells        106,057 cells, of which 30,721 flops at scan size 19,497.5 um2
+macros       8 x 16.72 x 84.0 and 8 x 8.36 x 33.6              13,483.0 um2
+core needed  (19,497.5 + 13,483.0) / 0.63                      52,350 um2
+core         690 rows of 5,215 sites                           281.610 x 186.300 um, 52,464 um2, 62.86%
+die          core and 2.16 um on every side                    285.930 x 190.620 um, 54,504 um2
 ============ ================================================= ==========================================
 
-Two rows of frame-buffer macros would need a core at least 172 um tall (two macro heights and a channel). The core
-is 161.19 um tall, so the six frame-buffer macros stand in one row along the north edge. The floorplan check
-reports which case holds.
+Release 1.1 has three lanes in a die of 248.292 x 165.510 um, with its core of 161.19 um too low for two rows of
+frame-buffer macros, so its six frame-buffer macros stand in one row along the north edge (One frame-buffer row).
+Two rows need a core at least 172 um tall (two macro heights and a channel). The four-lane core is 186.30 um tall,
+so its eight frame-buffer macros stand in two bands. The floorplan check reports which case holds.
 
-One frame-buffer row
-~~~~~~~~~~~~~~~~~~~~
+Two frame-buffer rows
+~~~~~~~~~~~~~~~~~~~~~
 
-This is the built case. Coordinates are in um from the die's south-west corner, and the core starts at (2.16, 2.16).
-Data flows from west to east. Lane l's stripe is the l-th third of the core from the north (53.73 um high), and it
-holds the lane's ring pair and, at the die's edges, the lane's west and east pins.
+This is the built case at four lanes. Coordinates are in um from the die's south-west corner, and the core starts
+at (2.16, 2.16). Data flows from west to east. Lane l's stripe is the l-th quarter of the core from the north (46.58
+um high), and it holds the lane's ring pair and, at the die's edges, the lane's west and east pins. The frame-buffer
+pairs of lanes 0 and 1 stand in a north band along the core's north edge, and those of lanes 2 and 3 in a south band
+along its south edge, each band in lane order from the west channel. Each band thus lies beside the west pins of its
+own two lanes, and the wall is two pairs long (83 um) instead of four, which leaves the lanes' logic one block 124 um
+wide over the core's whole height, between the bands and the ring pairs.
 
 ============================ =================================================================================
 region                       extent and contents
 ============================ =================================================================================
 west channel                 20.52 um wide, the core's whole height: input registers, ``mod_ready`` and word
                              assembly of each lane, beside its pins
-frame-buffer row             y 79.152 to 163.152, x 22.680 to 147.346: the three frame-buffer pairs side by
-                             side, lane 0 at the west
-logic                        the rest of the core, 77.0 um high south of the frame-buffer row and 98.8 um wide
-                             east of it: the lanes' sequencers, contexts, shadow registers and datapaths, and the
-                             shared logic
-ring pairs                   x 192.672 to 227.708, one pair centred in each lane's stripe, with the
+north band                   y 104.256 to 188.256, x 22.680 to 105.766: the frame-buffer pairs of lanes 0 and 1
+south band                   y 2.160 to 86.160, x 22.680 to 105.766: the frame-buffer pairs of lanes 2 and 3
+middle channel               y 86.160 to 104.256 (18.1 um) between the bands: logic
+logic                        x 105.8 to 230.3 over the core's whole height: the lanes' sequencers, contexts,
+                             shadow registers and datapaths, and the shared logic
+ring pairs                   x 230.310 to 265.346, one pair centred in each lane's stripe, with the
                              read-add-write and drain logic in the gap between its two macros
 east channel                 18.42 um wide, the core's whole height: output registers and ``tx_ready`` inputs
                              of each lane, beside its pins
 ============================ =================================================================================
 
-==== ======================================== ======================================== ========================
-lane frame-buffer pair, west macro (MY), x    frame-buffer pair, east macro (R0), x    ring pair, y
-==== ======================================== ======================================== ========================
-0    22.680 to 39.400                         47.466 to 64.186                         119.616 to 153.216
-1    64.260 to 80.980                         89.046 to 105.766                        65.904 to 99.504
-2    105.840 to 122.560                       130.626 to 147.346                       12.192 to 45.792
-==== ======================================== ======================================== ========================
+==== ====== ======================================== ======================================== ====================
+lane band   frame-buffer pair, west macro (MY), x    frame-buffer pair, east macro (R0), x    ring pair, y
+==== ====== ======================================== ======================================== ====================
+0    north  22.680 to 39.400                         47.466 to 64.186                         148.272 to 181.872
+1    north  64.260 to 80.980                         89.046 to 105.766                        101.808 to 135.408
+2    south  22.680 to 39.400                         47.466 to 64.186                         55.104 to 88.704
+3    south  64.260 to 80.980                         89.046 to 105.766                        8.640 to 42.240
+==== ====== ======================================== ======================================== ====================
 
 The west macro of each pair is mirrored (MY) and the east one upright (R0), so that their pin edges face each other
 across a shared pin channel. That channel is 8.07 um wide in a frame-buffer pair and 18.32 um in a ring pair, whose
-west macro spans x 192.672 to 201.032 and east macro x 219.348 to 227.708. Bank 0 of each pair is the west macro.
-Frame-buffer pairs stand back to back, 0.074 um apart, and the row's top lies 0.198 um below the core's north edge.
+west macro spans x 230.310 to 238.670 and east macro x 256.986 to 265.346. Bank 0 of each pair is the west macro.
+Frame-buffer pairs stand back to back, 0.074 um apart. The north band's top lies 0.204 um below the core's north
+edge, and the south band stands on the core's south edge.
 
 The standard cells are placed without regions. The scripts fix the pins, the macros and the keep-outs, and a lane's
-logic is not held to its stripe. Utilisation rises from 62.98% at the floorplan to about 70% after routing, with
-taps, register copies, hold buffers and repair (Runs).
+logic is not held to its stripe. The first placement at four lanes (run record Four lanes: synthesis and outline)
+reached 65.4% with taps, scan flops and register copies.
 
-Two frame-buffer rows
-~~~~~~~~~~~~~~~~~~~~~
+One frame-buffer row
+~~~~~~~~~~~~~~~~~~~~
 
-This case was not built. In a core at least 172 um tall, the frame-buffer pairs of the first (L + 1) / 2 lanes
-would stand in a north band along the core's north edge and the others in a south band along its south edge, each
-band in lane order from the west channel, with the logic between and east of the bands. The macro placement script
-and the floorplan check provide for this case, but no layout has been made with it.
+This is release 1.1's case, in a core under 172 um tall. Every frame-buffer pair stands in one row along the
+north edge in lane order from the west channel, with the logic south and east of the row. At three lanes the row
+spans x 22.680 to 147.346 and y 79.152 to 163.152, and the ring pairs are centred in thirds of the core.
 
 Rules for both cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -494,35 +501,40 @@ specification's 2.5% of the supply on each rail (VDD and VSS each), measured fro
 rails. Of a chip budget of 5% per rail, the chip grid keeps the other 2.5% down to those pins. At the typical
 corner used for the drop analysis (0.7 V) the block's share is 17.5 mV.
 
-The cell power is estimated at about 40 mW and the macros at 30 mW (3 mW per frame buffer, 2 mW per ring bank). The
-cell current of about 57 mA spread over the 28,519 um2 of rows in the core gives 2.0 uA/um2, and the pitches are
-derived at 3.6 uA/um2, 1.8 times that density. The resistances are those of the platform's RC settings (M1 70 ohm/um
-and M2 46 ohm/um at 18 nm, M5 0.46 and M6 0.38 ohm per square, vias 17 ohm on V2 and V3, 12 ohm on V4 and V5, 8 ohm
-on V6). A line fed from both ends at spacing L with a load of i per um drops i r L^2 / 8 at its middle.
+At four lanes the cell power is estimated at about 53 mW (the three-lane estimate of 40 mW scaled by the cell
+count) and the macros at 40 mW (3 mW per frame buffer, 2 mW per ring bank). The cell current of about 76 mA spread
+over the 36,949 um2 of rows in the core (the core less the macros and their pin-edge keep-outs) gives 2.05 uA/um2,
+as at three lanes, because the core grew with the cells. The pitches are derived at 3.6 uA/um2, 1.8 times that
+density. The resistances are those of the platform's RC settings (M1 70 ohm/um and M2 46 ohm/um at 18 nm, M5 0.46
+and M6 0.38 ohm per square, vias 17 ohm on V2 and V3, 12 ohm on V4 and V5, 8 ohm on V6). A line fed from both ends
+at spacing L with a load of i per um drops i r L^2 / 8 at its middle.
 
 ================================ =============================== ============
 part                             size                            drop (mV)
 ================================ =============================== ============
-M1 and M2 rails                  18 nm, both layers in parallel  0.2
-rail to M5 via stacks            one stack per crossing          0.5
-M5 straps                        120 nm wide, 5.4 um pitch       1.1
-M5 to M6 vias                    two cuts per crossing           1.2
-M6 straps                        288 nm wide, 10.8 um pitch      3.0
-M6 to M7 vias                    four cuts per crossing          1.7
-total                                                            7.7
+M1 and M2 rails                  18 nm, both layers in parallel  0.20
+rail to M5 via stacks            one stack per crossing          0.48
+M5 straps                        120 nm wide, 5.4 um pitch       1.09
+M5 to M6 vias                    two cuts per crossing           1.26
+M6 straps                        288 nm wide, 10.8 um pitch      0.75
+M6 to M7 vias                    four cuts per crossing          0.84
+total                                                            4.62
 ================================ =============================== ============
 
-The estimate uses 44% of the share, which leaves room for the power figure, which is itself an estimate. M7 straps
-are 544 nm wide at 10.8 um pitch per net.
+The M6 straps are fed every 10.8 um by the M7 straps, which are 544 nm wide at 10.8 um pitch per net. The estimate
+uses 26% of the share, which leaves room for the power figure, which is itself an estimate.
 
-The workload draws about 151 mW, about twice the estimate and 103 mW of it in the memories, and the first layout,
-with M7 at 21.6 um, dropped 5.8% on VDD and 4.5% on VSS. Most of it lay at the ring macros. A ring macro's pins span
-8.26 um, so a 5.4 um pitch per net gives one net a single strap over it, and on the east bank of each pair the
-second VDD strap landed on the pins' ends, where the grid drops the cuts. Each ring macro therefore gets an extra M5
-strap in every gap between core straps over its pins, three per net in all, and M7 runs at half its former pitch.
-Straps of a macro grid, which would cut the core straps over the macro, left the router unable to reach the signal
-pins along the macro's pin edge (about 570 violations that did not clear), so the extra straps belong to the core
-grid. Over the frame-buffer macros the core straps stay as they are.
+At three lanes the workload drew about 151 mW, about twice the estimate and 103 mW of it in the memories, and the
+first layout, with M7 at 21.6 um, dropped 5.8% on VDD and 4.5% on VSS. Most of it lay at the ring macros. A ring
+macro's pins span 8.26 um, so a 5.4 um pitch per net gives one net a single strap over it, and on the east bank of
+each pair the second VDD strap landed on the pins' ends, where the grid drops the cuts. Each ring macro therefore
+gets an extra M5 strap in every gap between core straps over its pins, three per net in all, and M7 runs at half
+its former pitch. Straps of a macro grid, which would cut the core straps over the macro, left the router unable to
+reach the signal pins along the macro's pin edge (about 570 violations that did not clear), so the extra straps
+belong to the core grid. Over the frame-buffer macros the core straps stay as they are. Release 1.1 dropped 1.76%
+on VDD and 2.11% on VSS.
+
+DROP_FOUR_LANES
 
 Clock structure
 ---------------
@@ -604,43 +616,48 @@ count runs through buffers and inverters to the sinks.
 Sizes
 -----
 
-``LANES`` was set by the first synthesis to the lane count whose cell count comes nearest 84,000, the size planned
-for four lanes. Three lanes gave 79,998 cells and four gave 106,073 (First synthesis and the number of lanes), so
-``LANES`` is 3. The sign-off cell limit, 168,000, is twice that 84,000.
+The first synthesis gave 79,998 cells at three lanes and 106,073 at four (run record First synthesis and the number
+of lanes), and release 1.1 was built at three, the count nearest the planned 84,000. The chip's plan needs four
+lanes, and four fit the roughly 110,000 synthesised cells that one sign-off level takes on these machines, so
+``LANES`` is 4 from release 2.0 on. The synthesis of the four-lane RTL gives 106,073 cells, 30,721 of them
+registers (run record Four lanes: synthesis and outline). The sign-off cell limit, 168,000, is twice the planned
+84,000.
 
-The table gives the size of each part at three lanes, measured by the size run in the same run record, a synthesis
-of the frozen RTL. A lane part's figures are the sum over the three lanes, which differ by less than 1% (26,149 to
-26,387 cells). Area is the synthesised standard-cell area, before the scan flops and the layout's buffers, and for
-the macros their LEF outline. The split between neighbouring parts is less exact than the totals, as the run record
-explains.
+The table gives the size of each part at four lanes, measured by the size run in the same run record. A lane part's
+figures are the sum over the four lanes, which differ by less than 0.2% (25,814 to 25,853 cells). Area is the
+synthesised standard-cell area, before the scan flops and the layout's buffers, and for the macros their LEF
+outline. The size run keeps every module apart, and its netlist holds 7,145 inverters whose names carry no module
+path, which it counts under the top level, so its total is 5,219 cells over the flat synthesis and the lane parts
+are low by about as many.
 
 ================================================== =================== ======== ========= ==========
 part                                               module              cells    registers area (um2)
 ================================================== =================== ======== ========= ==========
-lanes: write side, port registers and tag check    ``ulse_write_side`` 1,136    534       220.3
-lanes: frame-buffer read, macro ports, tap window  ``ulse_fb_read``    6,852    1,611     1,095.3
-lanes: tail store                                  ``ulse_tail_store`` 3,852    3,456     1,047.0
-lanes: sequencer, burst staging, last position     ``ulse_sequencer``  9,647    1,971     1,598.0
-lanes: active contexts                             ``ulse_context``    6,041    5,400     1,650.0
-lanes: shadow registers, commit and status         ``ulse_shadow``     11,936   5,415     2,197.7
-lanes: Farrow interpolator                         ``ulse_interp``     14,505   1,428     1,843.9
-lanes: angle pipeline                              ``ulse_angle``      2,548    465       345.6
-lanes: CORDIC rotator                              ``ulse_rotator``    10,938   780       1,367.8
-lanes: gain                                        ``ulse_gain``       5,406    360       689.5
-lanes: alignment registers of the datapath         ``ulse_datapath``   792      396       132.9
-lanes: ring, read-add-write, forwarding, drain     ``ulse_ring``       3,603    939       516.1
-lanes: east port, round and saturate, flags        ``ulse_east``       811      168       111.6
-lanes: buffers at the lane's top level             ``ulse_lane``       821      0         41.9
-three lanes                                                            78,888   22,923    12,857.6
-one lane, mean                                                         26,296   7,641     4,285.9
-shared: AXI slave                                  ``ulse_axi``        381      116       60.6
-shared: slot unit                                  ``ulse_slot``       57       14        7.7
-shared: reset and strobe trees                     ``ulse``            660      20        50.1
-shared, all                                                            1,098    150       118.4
-standard cells                                                         79,986   23,073    12,976.0
-memory macros                                                          12       \-        10,112.3
-block                                                                  79,998   23,073    23,088.3
+lanes: write side, port registers and tag check    ``ulse_write_side`` 1,516    712       293.6
+lanes: frame-buffer read, macro ports, tap window  ``ulse_fb_read``    8,760    2,148     1,424.0
+lanes: tail store                                  ``ulse_tail_store`` 5,104    4,608     1,394.8
+lanes: sequencer, burst staging, last position     ``ulse_sequencer``  13,368   2,628     2,150.0
+lanes: active contexts                             ``ulse_context``    8,064    7,200     2,197.6
+lanes: shadow registers, commit and status         ``ulse_shadow``     12,497   7,220     2,773.1
+lanes: Farrow interpolator                         ``ulse_interp``     19,472   1,904     2,462.8
+lanes: angle pipeline                              ``ulse_angle``      3,496    620       468.4
+lanes: CORDIC rotator                              ``ulse_rotator``    14,888   1,040     1,876.0
+lanes: gain                                        ``ulse_gain``       7,932    480       997.2
+lanes: alignment registers of the datapath         ``ulse_datapath``   1,056    528       177.2
+lanes: ring, read-add-write, forwarding, drain     ``ulse_ring``       4,808    1,252     686.0
+lanes: east port, round and saturate, flags        ``ulse_east``       1,016    224       147.6
+lanes: buffers at the lane's top level             ``ulse_lane``       1,372    0         70.8
+four lanes                                                             103,349  30,564    17,119.1
+one lane, mean                                                         25,837   7,641     4,279.8
+shared: AXI slave                                  ``ulse_axi``        445      118       66.8
+shared: slot unit                                  ``ulse_slot``       62       14        7.9
+shared: reset and strobe trees, unnamed inverters  ``ulse``            7,420    25        341.8
+shared, all                                                            7,927    157       416.6
+standard cells, size run                                               111,276  30,721    17,536.0
+standard cells, flat synthesis                                         106,057  30,721    16,986.8
+memory macros                                                          16       \-        13,483.0
+block, flat synthesis                                                  106,073  30,721    30,469.8
 ================================================== =================== ======== ========= ==========
 
-With every flop counted at its scan flop's area, the standard cells take 14,656 um2 (see Floorplan). The per-user
+With every flop counted at its scan flop's area, the standard cells take 19,497.5 um2 (see Floorplan). The per-user
 state (active contexts, shadow registers and tail store) holds 62% of a lane's registers.

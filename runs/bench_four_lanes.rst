@@ -4,8 +4,8 @@ Testbench at four lanes
 Commit 919f737 makes four lanes the default of the RTL and of the testbench. The testbench was first run unchanged
 at four lanes, and then changed in two places: the workload now measures throughput from each lane's own
 ``tx_valid``, and the directed forwarding pairs reach every lane, with a count per lane that the workload checks. A
-new script, ``scripts/assert_reset``, checks the RTL's assertions from a random start in a plain Verilator build.
-The RTL is unchanged.
+new script, ``scripts/assert_reset``, checks the RTL's assertions from a random start in a plain Verilator build,
+and the RTL's assertion guards were changed after it failed.
 
 The unchanged testbench
 -----------------------
@@ -140,7 +140,7 @@ one strobe, reads STATUS once and runs to 4,055 cycles after the release with id
 with its instance, count and first time. ``make assert-reset`` runs it, and ``make test-assert-reset`` sees it fail
 on ``tests/cases/ungated_assertion.patch``, which adds an assertion without a reset guard to ``rtl/ulse_east.v``.
 
-On the current RTL the check fails. Every seed fired at least one assertion, all of them at the first three
+On the RTL of commit 919f737 the check failed. Every seed fired at least one assertion, all of them at the first three
 clk_core edges (339, 1017 and 1695 ps) and none after::
 
     assert_reset: seed 1: 5 assertion failures (exit 0)
@@ -158,9 +158,19 @@ every register at zero.
 
 A flag per module, set when its ``rst_n`` is low and required by the guard, was tried in a scratch copy of the RTL.
 It still failed 3 of 32 seeds at ``ulse_axi.v`` line 248 at edge 3, because ``done`` comes from the shadows, whose
-reset branch can start high while the AXI slave's starts low. A sound guard has to cover every module that an
-assertion reads, and a register added for it would stay in the netlist, since synthesis keeps every register. The
-RTL was left as it is, and the assertions stay open.
+reset branch can start high while the AXI slave's starts low.
+
+Commit fbf50c8 guards every assertion block with a count of the edges at which its module's ``rst_n`` has been low,
+in simulation-only code. The checks start once that count has reached four, one more than the deepest reset tree,
+so at least one of those edges carries the reset pin's own level, and every tree from that pin has by then reached
+the registers that the assertion reads. The synthesised netlist is the same byte for byte. With it the check passed
+16 seeds::
+
+    assert_reset: seed 16: 16 cycles in reset and 4055 after it, no assertion fired
+    assert_reset: pass, 16 random starts
+
+The bench holds its first reset for 16 cycles, so the count reaches four in every module before any traffic, and
+the guard keeps the checks on through later resets.
 
 Run times
 ---------
@@ -186,6 +196,5 @@ case::
 Failed and not run
 ------------------
 
-``make assert-reset`` fails on the current RTL, so ``make ci-function`` fails at that step until the assertions are
-guarded. Gate-level simulation and the rest of the sign-off were not run, nor the layout part of continuous
-integration.
+The mutant and coverage runs above were made before the guards of commit fbf50c8. Gate-level simulation and the
+rest of the sign-off were not run here, nor the layout part of continuous integration.
