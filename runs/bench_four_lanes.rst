@@ -196,5 +196,7 @@ case::
 Failed and not run
 ------------------
 
-The mutant and coverage runs above were made before the guards of commit fbf50c8. Gate-level simulation and the
+The mutant and coverage runs above were made before the guards of commit fbf50c8. The function part of a
+continuous-integration dry run at commit 8bb6209 repeated them on the guarded RTL with the same verdicts and the
+same two survivors (mutants 595 s, coverage 264 s, bench 261 s). Gate-level simulation and the
 rest of the sign-off were not run here, nor the layout part of continuous integration.
