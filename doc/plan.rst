@@ -389,8 +389,8 @@ slack with at least about 382 ps. Every cut of the lane pipeline lies in that wi
 (the frame-buffer read and the ring read data register) and the drain's read data register, which are exempt. The
 lane pipeline runs from the frame-buffer read to the output register. The write side and the port registers are held
 to the port budgets instead, and the stage table lists their slack apart with that reason. Synthesis maps to LVT
-alone, and the layout's setup repair swaps cells to SLVT wherever timing needs it. The routed layout of commit
-08c13b5 holds 7.4% SLVT cells (Second whole sign-off run).
+alone, and the layout's setup repair swaps cells to SLVT wherever timing needs it. The routed four-lane layout holds
+14.6% SLVT cells (Four lanes: synthesis and outline), and release 1.1 held 10.3%.
 
 
 Floorplan
@@ -546,12 +546,15 @@ check requires. Clock gates sit at the leaves in front of the registers that the
 
 Each macro gets a clock buffer of its own beside its clock pins. A ring macro's buffer is driven from the net that
 drives the nearest register leaf buffer, so the macro is clocked like the registers around it. Its read-add-write
-stage keeps only 26 to 39 ps of setup at SS, which leaves no room to move its clock. A frame-buffer macro's buffer
+stage kept only 26 to 39 ps of setup at SS at three lanes and keeps 40 to 64 ps at four, which leaves no room to
+move its clock. A frame-buffer macro's buffer
 is driven from the net two tree levels above that. Every frame-buffer input needs about 40 ps of hold at FF (50 ps
 in the typical-only Liberty, with its wider derate), and the registers that feed the inputs launch straight into
 the macro. With the clock taken at the leaf level the macro was clocked about 18 ps after those registers, and
-each input needed two to four hold cells. Two levels up clocks it up to 30 ps ahead of them at FF in lanes 0 and 1
-and level with them in lane 2. The frame-buffer write and read stages keep over 200 ps of setup at SS, so the
+each input needed two to four hold cells. Two levels up clocked it up to 30 ps ahead of them at FF in lanes 0 and 1
+and level with them in lane 2 at three lanes. At four lanes the frame-buffer clock pins arrive 9 to 21 ps ahead of
+the mean of the ``clk_core`` registers at FF in every lane (141.0 to 152.1 ps against 161.5), and the ring clock
+pins 4 to 13 ps after it (``make clock-report``). The frame-buffer write and read stages keep over 200 ps of setup at SS, so the
 earlier clock costs them nothing that matters. Three levels up is worse, because that net is a long trunk. The
 macro's buffer lengthened it, the macro was clocked later than from two levels, and the registers under the trunk
 moved later by about 30 ps.
