@@ -194,7 +194,7 @@ hold-classes: route
 
 # the classification must refuse a layout without hold buffers
 test-hold-classes: route
-	! $(call run_hold_classes,buffers,$(BUILD)/11a_restitch.odb,$(BUILD)/hold_buffers_none.txt)
+	! $(call run_hold_classes,buffers,$(BUILD)/9_detail_place.odb,$(BUILD)/hold_buffers_none.txt)
 	grep "^hold_classes: no hold buffers in" $(BUILD)/hold_buffers_none.txt.log
 
 # continuous integration
