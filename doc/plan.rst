@@ -534,7 +534,8 @@ reach the signal pins along the macro's pin edge (about 570 violations that did 
 belong to the core grid. Over the frame-buffer macros the core straps stay as they are. Release 1.1 dropped 1.76%
 on VDD and 2.11% on VSS.
 
-DROP_FOUR_LANES
+The four-lane grid is the three-lane one at the same pitches, since the current density is the same. Its drop is
+measured by the sign-off command's drop analysis on the routed layout (Sixth whole sign-off run).
 
 Clock structure
 ---------------
