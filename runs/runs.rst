@@ -22,12 +22,18 @@ chains by leaf, location    scratch routed            +19.4    0         +13.9  
 the same, setup margin      scratch routed            +25.2    0         +14.0  0         0     16,275
 tree order, FB three levels scratch routed            +31.8    0         +14.0  0         0     16,236
 tree order, FB two levels   31c003c routed, GDS       +33.3    0         +13.7  0         0     16,157
+four lanes, first layout    scratch routed, GDS       +21.8    0         +12.9  0         1,231 21,615
+four lanes, run 4           scratch routed, GDS       +23.9    0         +10.2  0         0     21,615
+four lanes, run 7           32061ec routed, GDS       +23.8    0         +13.2  0         0     21,511
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 The two scratch rows were built from commit 01df3d2 with the synthesis settings of Register pairing in the rtl
 check, and were not committed. The fourth whole run rebuilt the layout of commit 08c13b5. The last four rows are
 the attempts of Hold-buffer recovery, each routed from the synthesis and placement of release 1.0; the scratch ones
 were built from the working tree before commit 31c003c and differ from it as that record says.
+The four-lane rows are runs 1, 4 and 7 of Four lanes: synthesis and outline, built from the working tree before
+the commits that it names. Their core is 52,464 um2, and their area holds a fourth lane. Their hold is the FF hold
+after the ECO stage.
 
 Records
 -------
@@ -44,3 +50,5 @@ Records
 - `Fourth whole sign-off run <signoff_fourth.rst>`_
 - `Hold-buffer recovery (release 1.1) <hold_recovery.rst>`_
 - `Fifth whole sign-off run and release 1.1 <signoff_fifth.rst>`_
+- `Testbench at four lanes <bench_four_lanes.rst>`_
+- `Four lanes: synthesis and outline <four_lanes.rst>`_
