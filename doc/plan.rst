@@ -433,16 +433,17 @@ wide over the core's whole height, between the bands and the ring pairs.
 ============================ =================================================================================
 region                       extent and contents
 ============================ =================================================================================
-west channel                 20.52 um wide, the core's whole height: input registers, ``mod_ready`` and word
-                             assembly of each lane, beside its pins
+west channel                 20.52 um wide, the core's whole height: input logic of each lane beside its pins.
+                             The input registers are placed within the port budget, up to 120 um from their
+                             pins, since no placement rule holds them
 north band                   y 104.256 to 188.256, x 22.680 to 105.766: the frame-buffer pairs of lanes 0 and 1
 south band                   y 2.160 to 86.160, x 22.680 to 105.766: the frame-buffer pairs of lanes 2 and 3
 middle channel               y 86.160 to 104.256 (18.1 um) between the bands: logic
-logic                        x 105.8 to 230.3 over the core's whole height: the lanes' sequencers, contexts,
+logic                        x 105.8 to 225.1 over the core's whole height: the lanes' sequencers, contexts,
                              shadow registers and datapaths, and the shared logic
-ring pairs                   x 230.310 to 265.346, one pair centred in each lane's stripe, with the
+ring pairs                   x 225.072 to 260.108, one pair centred in each lane's stripe, with the
                              read-add-write and drain logic in the gap between its two macros
-east channel                 18.42 um wide, the core's whole height: output registers and ``tx_ready`` inputs
+east channel                 23.66 um wide, the core's whole height: output registers and ``tx_ready`` inputs
                              of each lane, beside its pins
 ============================ =================================================================================
 
@@ -457,9 +458,13 @@ lane band   frame-buffer pair, west macro (MY), x    frame-buffer pair, east mac
 
 The west macro of each pair is mirrored (MY) and the east one upright (R0), so that their pin edges face each other
 across a shared pin channel. That channel is 8.07 um wide in a frame-buffer pair and 18.32 um in a ring pair, whose
-west macro spans x 230.310 to 238.670 and east macro x 256.986 to 265.346. Bank 0 of each pair is the west macro.
+west macro spans x 225.072 to 233.432 and east macro x 251.748 to 260.108. Bank 0 of each pair is the west macro.
 Frame-buffer pairs stand back to back, 0.074 um apart. The north band's top lies 0.204 um below the core's north
 edge, and the south band stands on the core's south edge.
+
+The ring pairs stand 5.24 um west of where the channel widths alone would put them, at the same place against the
+routing tracks and the M5 straps as the three-lane pairs, whose pattern repeats every 10.8 um. At two other places
+the router's vias on the memories' M4 pins broke spacing rules against the memories' own supply pins (review F1).
 
 The standard cells are placed without regions. The scripts fix the pins, the macros and the keep-outs, and a lane's
 logic is not held to its stripe. The first placement at four lanes (run record Four lanes: synthesis and outline)
