@@ -120,6 +120,21 @@ west port, pin to register               mod_data mean 34.9 um, most 120.2; mod_
 reset pins to their registers            3.1 um each
 ======================================== ==========================================
 
+``make hold-classes`` in the continuous-integration dry run at commit 2ae0a3e, whose layout is that of run 7, sorts
+the 3,378 hold cells by the ends that they serve (a cell with ends of several classes counts in the class of most
+of them):
+
+============================== ============ ============
+class                          four lanes   release 1.1
+============================== ============ ============
+scan links between leaves      1,265        1,160
+scan links at lockup latches   17           15
+frame-buffer inputs            366          492
+ring inputs                    568          418
+register to register           761          487
+ports                          401          376
+============================== ============ ============
+
 The east port registers stand beside their pins, as the 237 ps that the port leaves inside the block asks. The west
 port's registers do not: the placer put some of them up to 120 um from their pins, which the 373 ps that the port
 leaves inside the block allow, and no placement rule holds them. The plan's west channel description is thus not
