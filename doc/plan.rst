@@ -539,8 +539,9 @@ reach the signal pins along the macro's pin edge (about 570 violations that did 
 belong to the core grid. Over the frame-buffer macros the core straps stay as they are. Release 1.1 dropped 1.76%
 on VDD and 2.11% on VSS.
 
-The four-lane grid is the three-lane one at the same pitches, since the current density is the same. Its drop is
-measured by the sign-off command's drop analysis on the routed layout (Sixth whole sign-off run).
+The four-lane grid is the three-lane one at the same pitches, since the current density is the same. The routed
+four-lane layout drops 1.75% on VDD (12.3 mV, at lane 3's west ring memory) and 1.62% on VSS (11.3 mV, at lane 3's
+east ring memory), which leaves 6.2 mV of the VSS share where release 1.1 left 2.7 (Sixth whole sign-off run).
 
 Clock structure
 ---------------
