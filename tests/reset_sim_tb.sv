@@ -2,7 +2,7 @@
 
 module reset_sim_tb;
 
-  localparam LANES = 3;
+  localparam LANES = 4;
   localparam USERS = 12;
   localparam L_SLOT = 1560;
 
