@@ -52,3 +52,4 @@ Records
 - `Fifth whole sign-off run and release 1.1 <signoff_fifth.rst>`_
 - `Testbench at four lanes <bench_four_lanes.rst>`_
 - `Four lanes: synthesis and outline <four_lanes.rst>`_
+- `Sixth whole sign-off run, four lanes <signoff_sixth.rst>`_
