@@ -629,7 +629,7 @@ Sizes
 The first synthesis gave 79,998 cells at three lanes and 106,073 at four (run record First synthesis and the number
 of lanes), and release 1.1 was built at three, the count nearest the planned 84,000. The chip's plan needs four
 lanes, and four fit the roughly 110,000 synthesised cells that one sign-off level takes on these machines, so
-``LANES`` is 4 from release 2.0 on. The synthesis of the four-lane RTL gives 106,073 cells, 30,721 of them
+``LANES`` is 4 on main, for release 2.0. The synthesis of the four-lane RTL gives 106,073 cells, 30,721 of them
 registers (run record Four lanes: synthesis and outline). The sign-off cell limit, 168,000, is twice the planned
 84,000.
 
