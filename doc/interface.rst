@@ -215,7 +215,9 @@ The flags are sticky. A write of one to a bit clears that flag, and a write of o
 configuration side holds the clear request until the lane has cleared the flags, and returns the write response
 after that. An event at the edge at which its flag is cleared keeps the flag set, and a lost sample at the edge at
 which LOST is cleared leaves LOST at 1. That edge lies between the handshake and the response, so an event in that
-interval may or may not be seen after the response, and an event after the response always is.
+interval may or may not be seen after the response, and an event after the response always is. The lane may act on the
+clear request at more than one edge of that interval, so the order of a clear and an event inside it is free,
+at STATUS and at LOST alike.
 
 
 AXI handshakes

@@ -53,3 +53,5 @@ Records
 - `Testbench at four lanes <bench_four_lanes.rst>`_
 - `Four lanes: synthesis and outline <four_lanes.rst>`_
 - `Sixth whole sign-off run, four lanes <signoff_sixth.rst>`_
+- `Timing model insertion at four lanes <view_model.rst>`_
+- `West port hold, flow against sign-off <port_hold.rst>`_
