@@ -40,7 +40,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 # these stages time both modes at both corners, so their keys also hold the shift constraints and the shared
 # corner and report scripts. Each stage leaves a line of figures in its .rpt.
 ROUTE_STAGES := 11_cts 11a_restitch 12_cts_repair 13_global_route 14_detail_route 15_eco 16_finish
-ROUTE_INPUTS := flow/platform.tcl flow/scenes.tcl flow/stage_report.tcl constraints/ulse_func.sdc constraints/ulse_shift.sdc
+ROUTE_INPUTS := flow/platform.tcl flow/scenes.tcl flow/parasitics.tcl flow/extract.tcl flow/stage_report.tcl constraints/ulse_func.sdc constraints/ulse_shift.sdc
 define route_stage
 $(1)_KEY := $$(call key,$(call stage_script,$(1)) $(ROUTE_INPUTS),$$($(previous)_KEY) $(CTS_ARGS))
 $(1)_STAMP := $(STAMPS)/$(1).$$($(1)_KEY)
@@ -96,7 +96,7 @@ $(GDS_STAMP): | $(16_finish_STAMP)
 
 # hand-off views
 # each timing view is written in a session of its own corner
-VIEWS_KEY := $(call key,flow/timing_view.tcl flow/abstract.tcl flow/scenes.tcl,$(16_finish_KEY))
+VIEWS_KEY := $(call key,flow/timing_view.tcl flow/abstract.tcl flow/scenes.tcl flow/parasitics.tcl flow/extract.tcl,$(16_finish_KEY))
 VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_KEY)
 $(VIEWS_STAMP): | $(16_finish_STAMP)
 	@rm -f $(STAMPS)/views.*

@@ -10,10 +10,7 @@ set drc_report [open $build_dir/14_detail_route_drc.rpt]
 set violations [regexp -all {violation type} [read $drc_report]]
 close $drc_report
 
-# extraction drops the router's patches, so the database is written first
 write_db $build_dir/14_detail_route.odb
 write_def $build_dir/14_detail_route.def
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/14_detail_route.spef
-read_spef $build_dir/14_detail_route.spef
+read_spef [extract_layout $build_dir/14_detail_route.def $build_dir/14_detail_route.spef]
 report_stage 14_detail_route $start 0 $violations

@@ -2,14 +2,13 @@ set start [clock seconds]
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/14_detail_route.odb
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] parasitics.tcl]
+set parasitics [extract_layout $build_dir/14_detail_route.def $build_dir/15_eco_before.spef]
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 set block [ord::get_db_block]
 
 # extracted timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/15_eco_before.spef
-read_spef $build_dir/15_eco_before.spef
 set setup_slack [worst_slack_of max {ss ff shift_ss shift_ff}]
 set hold_slack [worst_slack_of min {ss ff shift_ss shift_ff}]
 puts [format "routed design: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
@@ -63,7 +62,5 @@ close $drc_report
 
 write_db $build_dir/15_eco.odb
 write_def $build_dir/15_eco.def
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/15_eco.spef
-read_spef $build_dir/15_eco.spef
+read_spef [extract_layout $build_dir/15_eco.def $build_dir/15_eco.spef]
 report_stage 15_eco $start - $violations

@@ -1,9 +1,6 @@
 set start [clock seconds]
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/15_eco.odb
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] scenes.tcl]
-source [file join [file dirname [info script]] stage_report.tcl]
 
 # fill
 # a gap next to an SLVT cell takes an SLVT filler, whose implant matches
@@ -24,7 +21,16 @@ write_def $build_dir/final.def
 # fill and taps carry no logic, and simulation models have none of them
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/16_finish.spef
-read_spef $build_dir/16_finish.spef
+# timing of the finished layout
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] parasitics.tcl]
+set parasitics [extract_layout $build_dir/final.def $build_dir/16_finish.spef]
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
 report_stage 16_finish $start - $violations
+
+# worst hold ends of each corner in the functional mode, to set beside sign-off's
+foreach corner {ss ff} {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end \
+    > $build_dir/16_finish_hold_$corner.rpt
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # corners
 # setup is timed at ss and hold at ss and ff. The memories have a typical view only, which serves both corners
@@ -9,6 +10,11 @@ define_corners ss ff
 foreach file $ss_files { read_liberty -corner ss $file }
 foreach file $ff_files { read_liberty -corner ff $file }
 
+# routed parasitics
+# they come ahead of the constraints, so that the port budgets count from the mean clock arrival on the extracted
+# trees, as sign-off reads them
+if {[info exists parasitics]} { read_spef $parasitics }
+
 # modes
 # the shift mode is timed beside the functional one, so that hold repair also covers the scan chains. Set
 # ::clock_tree_built to 1 ahead of this file once the trees stand, and the port budgets follow them.
@@ -16,6 +22,8 @@ read_sdc -mode func constraints/ulse_func.sdc
 read_sdc -mode shift constraints/ulse_shift.sdc
 define_scene shift_ss -mode shift -liberty $ss_files
 define_scene shift_ff -mode shift -liberty $ff_files
+# scenes defined after a read get no parasitics, so the shift scenes read them again
+if {[info exists parasitics]} { read_spef $parasitics }
 set_mode func
 
 # wires

@@ -14,9 +14,8 @@ foreach file [concat $files $macro_liberty_files] { read_liberty $file }
 # parasitics
 # extracted ahead of the constraints, so that the budgets count from this corner's mean clock arrival on the
 # routed trees, as the block is timed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/ulse_$corner.spef
-read_spef $views_dir/ulse_$corner.spef
+source [file join [file dirname [info script]] parasitics.tcl]
+read_spef [extract_layout $build_dir/final.def $views_dir/ulse_$corner.spef]
 
 # constraints without the port drivers
 # the model would count the driving cell into every arc of the clock port, so its lines are left out of a
