@@ -380,6 +380,10 @@ Placement rules
   (``flow/taps.tcl``). The pins are best reached straight outward on their own layer, so the tracks in front of
   each pin group should stay free on M4 (east and west) and M5 (north and south). The densest group is the AXI
   group, 106 pins within 60 um of the south edge.
+- Port registers: the flow places the reset pin registers and the first register behind every ``mod_valid``,
+  ``mod_data`` and ``mod_user`` pin at their pins and holds them there, so the delay from those pins to their
+  registers does not change from one layout of the block to the next. The east port's registers stand within
+  6 um of their pins without a rule, because the 237 ps that the port leaves inside the block allow no more.
 - Orientation: R0 is the orientation the block was designed for, with the modulator to the west, the transport to
   the east and the clocks and resets to the north. The block's timing does not depend on its orientation, but a
   mirrored block turns the east pins away from the transport. The origin must keep the block's sites and rows on

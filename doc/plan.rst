@@ -434,8 +434,8 @@ wide over the core's whole height, between the bands and the ring pairs.
 region                       extent and contents
 ============================ =================================================================================
 west channel                 20.52 um wide, the core's whole height: input logic of each lane beside its pins.
-                             The input registers are placed within the port budget, up to 120 um from their
-                             pins, since no placement rule holds them
+                             The first register behind every ``mod_*`` input is held in the row at its pin's
+                             height
 north band                   y 104.256 to 188.256, x 22.680 to 105.766: the frame-buffer pairs of lanes 0 and 1
 south band                   y 2.160 to 86.160, x 22.680 to 105.766: the frame-buffer pairs of lanes 2 and 3
 middle channel               y 86.160 to 104.256 (18.1 um) between the bands: logic
@@ -469,6 +469,16 @@ the router's vias on the memories' M4 pins broke spacing rules against the memor
 The standard cells are placed without regions. The scripts fix the pins, the macros and the keep-outs, and a lane's
 logic is not held to its stripe. The first placement at four lanes (run record Four lanes: synthesis and outline)
 reached 65.4% with taps, scan flops and register copies.
+
+Two groups of pin registers are placed by the global placement script and held there before the placer runs. Each
+reset pin register stands in the top row below its pin. The first register behind every ``mod_valid``, ``mod_data``
+and ``mod_user`` pin (148 at four lanes) stands in the west channel row nearest its pin's height, at the channel's
+west end, within 5.2 um of the pin. Left to the placer, the registers of lanes 1 and 3 were drawn toward their
+frame-buffer pairs, 64 to 73 um from their pins on average and up to 120 um. The port keeps over 120 ps of setup
+either way. The rule is kept because it makes the pin-to-register delay the same in every lane and every layout, as
+at the east and reset ports, and the timing model's figures at the west pins then no longer depend on the placer. It
+costs an estimated 55 hold cells, because a register at its pin has no wire delay to add to its hold (run record
+West port registers).
 
 One frame-buffer row
 ~~~~~~~~~~~~~~~~~~~~

@@ -26,6 +26,68 @@ foreach {port register} {rst_core_n rst_core_pin_q rst_cfg_n rst_cfg_pin_q} {
   $inst setPlacementStatus FIRM
 }
 
+# west port registers
+# the placer draws the first register behind each mod_ input up to 120 um toward the frame buffers, so each is
+# placed in the west channel row at its pin's height, as near the pin as the row's fixed cells and the registers
+# already placed allow, and held there
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set channel_east [expr {[$core xMin] + round(20 * $dbu)}]
+set channel_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_x == [$core xMin]} { dict set channel_rows $row_y $row }
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue
+  set box [$inst getBBox]
+  if {[$box xMin] > $channel_east} continue
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+}
+proc first_free {spans x width} {
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$x + $width > $low && $x < $high} { set x $high }
+  }
+  return $x
+}
+set site [expr {round(0.054 * $dbu)}]
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^mod_(valid|data|user)\[} [$bterm getName]]} continue
+  set registers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers $inst; continue }
+    # mod_valid passes the synchronous reset's gate first
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal] && [string match SDFH* [[[$next getInst] getMaster] getName]]} { lappend registers [$next getInst] }
+    }
+  }
+  if {[llength $registers] != 1 || ![string match *mod_*_q* [[lindex $registers 0] getName]]} {
+    error "[$bterm getName]: no single pin register ([llength $registers] found)"
+  }
+  set inst [lindex $registers 0]
+  set pin_box [$bterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set rows_y [lsort -integer [dict keys $channel_rows]]
+  set row_y [lindex $rows_y 0]
+  foreach y $rows_y { if {abs($y + $row_height / 2 - $pin_y) < abs($row_y + $row_height / 2 - $pin_y)} { set row_y $y } }
+  set width [[$inst getMaster] getWidth]
+  set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+  set x [first_free $spans [$core xMin] $width]
+  set x [expr {[$core xMin] + (($x - [$core xMin] + $site - 1) / $site) * $site}]
+  $inst setOrient [[dict get $channel_rows $row_y] getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $row_y [list $x [expr {$x + $width}]]
+  incr placed
+}
+puts "west port registers placed in the west channel: $placed"
+
 # placement
 # the placer's own sizing keeps each cell's threshold flavour, since it would trade SLVT cells for LVT ones at
 # the cost of slack. The setup repair after legalisation chooses the flavours.

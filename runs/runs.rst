@@ -25,6 +25,7 @@ tree order, FB two levels   31c003c routed, GDS       +33.3    0         +13.7  
 four lanes, first layout    scratch routed, GDS       +21.8    0         +12.9  0         1,231 21,615
 four lanes, run 4           scratch routed, GDS       +23.9    0         +10.2  0         0     21,615
 four lanes, run 7           32061ec routed, GDS       +23.8    0         +13.2  0         0     21,511
+west port registers held    scratch setup repair      +34.1    0         \-     \-        \-    20,739
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 The two scratch rows were built from commit 01df3d2 with the synthesis settings of Register pairing in the rtl
@@ -33,7 +34,8 @@ the attempts of Hold-buffer recovery, each routed from the synthesis and placeme
 were built from the working tree before commit 31c003c and differ from it as that record says.
 The four-lane rows are runs 1, 4 and 7 of Four lanes: synthesis and outline, built from the working tree before
 the commits that it names. Their core is 52,464 um2, and their area holds a fourth lane. Their hold is the FF hold
-after the ECO stage.
+after the ECO stage. The row of West port registers was placed from run 7's floorplan with the rule of that
+record, at four threads (20,711 um2 for run 7 at the same stage).
 
 Records
 -------
@@ -55,3 +57,5 @@ Records
 - `Sixth whole sign-off run, four lanes <signoff_sixth.rst>`_
 - `Timing model insertion at four lanes <view_model.rst>`_
 - `West port hold, flow against sign-off <port_hold.rst>`_
+- `Hold cells at four lanes against release 1.1 <hold_growth.rst>`_
+- `West port registers <west_port_registers.rst>`_
