@@ -47,7 +47,8 @@
       "+test=axi",
       "+test=commit",
       "+test=overflow",
-      "+test=delay_steps"
+      "+test=delay_steps",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/plan.rst",
