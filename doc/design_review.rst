@@ -8,7 +8,9 @@ found five more cases, S1 to S5. A third review, apart from the change, worked c
 and scan stitching of release 1.1 against the requirements and the changed plan, and found three, C1 to C3. A
 fourth review, apart from the change, worked cases through the four-lane plan (area and pins against the outline,
 budgets across the edges and corners, the clock and power plans) and the first four-lane layout, and found five,
-F1 to F5.
+F1 to F5. A fifth review, apart from the changes, worked cases through release 2.0 of the four-lane block (routed
+stages and timing views extracted by the open extractor, the west port registers held at their pins and the test
+``short_resets``) against the requirements and the plan, and found two, F6 and F7.
 
 Each row names the testbench run (``test=...``), the project's script or the sign-off check group that covers it.
 The testbench runs and scripts all exist and run in CI or in ``make signoff``. The results stand in the README's
@@ -240,3 +242,25 @@ table of targets and in the run records.
      - minor
      - The freeze commit, the run record and the four-lane figures are given.
      - the run records
+   * - F6
+     - The release 2.0 layout holds 4,125 hold cells (``make hold-classes``) against the target of at most 4,000.
+       The run record West port hold, flow against sign-off says that ``signoff/pending`` lists the miss, but
+       ``signoff/pending`` holds only its rtl and view check rows, and the README still gives 3,378 cells and says
+       that the layout with the west port rule was placed but not routed, although release 2.0 was routed with it.
+     - serious
+     - Open. The miss stands in ``signoff/pending`` and the README with its cause (run record Hold repair in the
+       ECO stage): the ECO stage's repair pads ends that meet the target, and 54 cells in place of 1,390 closed
+       the same ends when it repaired missed ends only. The plan's estimate of 55 hold cells for the west port
+       rule was not set against the routed layout.
+     - ``make hold-classes`` counts the cells, and no check holds the count to 4,000
+   * - F7
+     - A core reset of one ``clk_core`` edge in operation has an outcome under Interface, Resets, whose rules count
+       from reset edges and give no shortest reset (STATUS, LOST and the contexts cleared, the core-in-reset level
+       high until D_CORE edges after the rising reset edge). ``test=short_resets`` drives resets of one to three
+       edges only ahead of the power-up reset, states that no outcome is specified for a reset that short and judges
+       nothing until the power-up reset, and Integration, Resets and start-up gives 6 ``clk_core`` and 2 ``clk_cfg``
+       cycles as the shortest resets in the testbench.
+     - minor
+     - Open. The interface must either give a shortest reset or have a short reset's outcome tested. Neither
+       ``signoff/pending`` nor the README lists it.
+     - not covered

@@ -1,16 +1,17 @@
 Uplink scenario engine: integration
 ===================================
 
-The uplink scenario engine (ULSE) is a flat ASAP7 macro of 248.292 x 165.510 um with three lanes, 12 SRAM macros
-and about 90,000 placed cells. The chip carries four instances, one per antenna port. Each instance takes the
+The uplink scenario engine (ULSE) is a flat ASAP7 macro of 285.930 x 190.620 um with four lanes, 16 SRAM macros
+and about 121,000 placed cells. The chip carries four instances, one per antenna port. Each instance takes the
 modulator's streams on its west edge, sends its sums to the transport partition from its east edge, is configured
 over AXI4-Lite on its south edge, and takes its clocks, resets and scan ports on its north edge. Ports, registers
 and the cycle behaviour at them are specified in the interface specification (Uplink scenario engine: interface).
 
-Every figure below is of the routed layout of release 1.1 (commit 31c003c), which is the layout of the fifth whole
-sign-off run (``runs/signoff_fifth.rst``), unless it names release 1.0, whose layout is that of commit 08c13b5.
-Each figure names the run or the command that measured it. Commands are given from the checkout, with ``build``
-linked to the build folder.
+Every figure below is of the release 2.0 layout (commit 6103ce2). Commit 6103ce2 changes only the testbench after
+commit 8eba33c, so the build of 8eba33c through ``make`` is that layout, and the figures were taken on it. Each
+figure names the make target, script or sign-off check that measured it. The sign-off figures come from checks run
+alone with ``signoff run signoff/ulse.toml --only ...``, not from a whole sign-off run, which has not been made of
+this layout. Commands are given from the checkout, with ``build`` linked to the build folder.
 
 
 Hand-off views
@@ -43,29 +44,31 @@ one extraction, because the kit has one set of RC rules.
 
 A top must apply its on-chip variation derate (5% each way on cells and nets) to the block's model as to any cell.
 The model's check arcs already hold the derate, but its clock-to-output arcs carry one launch latency for both
-bounds, and without the derate they read 10 to 27 ps optimistic at SS and 9 to 12 ps at FF on release 1.0.
+bounds, so without the derate they read optimistic. The memories' clock buffers are left out of the model's clock
+tree delays, since no port path passes through a memory, and the frame-buffer clocks, which run ahead of the
+registers, would otherwise pull the model's early ``clk_core`` insertion down.
+
 ``scripts/view_check``, run by ``make signoff``, times both models in a top of one instance with the functional
 budgets and the general derates, and compares each interface's worst setup and hold slack with the routed block's.
-The memories' clock buffers are left out of the model's clock tree delays, since no port path passes through a
-memory. With them in, the frame-buffer clocks, which run ahead of the registers, pulled the model's early
-``clk_core`` insertion down by 29 ps at SS, and the hold of every ``clk_core`` interface disagreed by up to 29 ps.
-On release 1.1 every interface agreed within 10 ps:
+On the release 2.0 layout it passed with all 36 comparisons within 10 ps (``scripts/view_check
+build/ulse/views/ulse_ss.lib build/ulse/views/ulse_ff.lib build/ulse/final.v build/ulse/16_finish.spef``, run as
+``make signoff`` runs it):
 
 ====== ======================================== ==========================================================
 corner largest difference, model less block     cause
 ====== ======================================== ==========================================================
-SS     -6.5 ps (south outputs, setup)            the top counts its budgets from the model's clock insertion
-                                                 bounds, a few ps from the block's reference register
-FF     -4.3 ps (scan inputs, setup)              the same
+SS     -3.5 ps (scan inputs, setup)             the top counts its budgets from the model's clock insertion
+                                                bounds, a few ps from the block's reference register
+FF     -2.9 ps (scan inputs, setup)             the same
 ====== ======================================== ==========================================================
 
-Hold agreed within 2.9 ps at SS and 2.0 ps at FF. The check fails on a model that has lost one output's arcs
-(``make test-view-check``).
+Hold agreed within 1.1 ps at SS and 1.8 ps at FF. ``make test-view-check`` passed on the same views, so the check
+fails on a model that has lost one output's arcs (``tx_data[0]``).
 
 The hand-off constraints are the functional and shift constraints as the flow timed them on the clock trees. Every
 port delay there is referenced to a named register near the mean clock arrival of its clock
-(``lane_stripe[0].u_lane.u_datapath.p15_gain[0]$_DFF_P__clone2/CLK`` for ``clk_core``,
-``lane_stripe[2].u_shadow.user_shadow[8].step[12]$_DFF_P_/CLK`` for ``clk_cfg``), so they serve a flat timing of
+(``lane_stripe[1].u_lane.u_east.tx_data_q[0]$_DFFE_PP_/CLK`` for ``clk_core``,
+``lane_stripe[2].u_shadow.user_shadow[9].step[22]$_DFF_P_/CLK`` for ``clk_cfg``), so they serve a flat timing of
 the block and not a top that reads the models. The netlist has no fill and tap cells.
 
 The memories (``fakeram_256x128``, ``fakeregfile_128x64``) have LEF views only, so their cells are empty in the
@@ -75,7 +78,7 @@ estimates:
 
 - Setup and hold of every path that starts or ends at a memory, all of them inside the block.
 - The insertion delay of the memory clock pins.
-- The memories' power, about 103 mW of the block's 150.9 mW, and with it the static drop.
+- The memories' power, about 137.7 mW of the block's 201.0 mW, and with it the static drop.
 - The two SRAM-read stages and the drain's read register in the stage table (``runs/stage_table.rst``).
 
 No port path passes through a memory, because every port is registered at its pin, so the port budgets, the port
@@ -85,7 +88,7 @@ slack and the clock figures of the registers below do not rest on the memory mod
 Outline and pins
 ----------------
 
-The core is inset 2.16 um from the outline on every side. The 360 signal pins are rectangles of 0.024 x 0.084 um at
+The core is inset 2.16 um from the outline on every side. The 432 signal pins are rectangles of 0.024 x 0.084 um at
 the outline, on M4 at the east and west edges and on M5 at the north and south edges. Every pin lies on a routing
 track of the platform's track definition (M4 at y = 0.012 + 0.048k, M5 at x = 0.012 + 0.048k, from the block's
 origin). Within a group the pin placer sets the order, which is not the bit order, so the LEF gives each pin's
@@ -94,26 +97,28 @@ place. Positions are in um from the block's origin, at the centre of the pin. La
 ====== ===== ===== ============================== ================================================================
 edge   layer pins  position                       ports
 ====== ===== ===== ============================== ================================================================
-north  M5    37    x 123.132                      ``clk_core``
-north  M5          x 125.148                      ``clk_cfg``
-north  M5          x 128.124                      ``scan_en``
-north  M5          x 62.076                       ``rst_core_n``
-north  M5          x 186.204                      ``rst_cfg_n``
-north  M5          x 7.26 to 241.02               ``scan_in[k]`` and ``scan_out[k]``, about 1 um apart, in slot k
-                                                  of 16 slots of 15.518 um from the west
-east   M4    103   y 111.37 to 125.87             ``tx_valid``, ``tx_data`` and ``tx_ready`` of lane 0
-east   M4          y 59.24 to 74.41               the same of lane 1
-east   M4          y 10.09 to 43.02               the same of lane 2
-east   M4          y 83.34                        ``tx_slot``
-south  M5    106   x 94.19 to 154.09              ``cfg_*`` (AXI4-Lite)
-west   M4    114   y 111.37 to 162.35             ``mod_valid``, ``mod_data``, ``mod_user`` and ``mod_ready`` of
+north  M5    37    x 141.948                      ``clk_core``
+north  M5          x 143.964                      ``clk_cfg``
+north  M5          x 146.988                      ``scan_en``
+north  M5          x 107.244                      ``rst_core_n``
+north  M5          x 214.428                      ``rst_cfg_n``
+north  M5          x 8.412 to 277.500             ``scan_in[k]`` and ``scan_out[k]``, about 1 um apart, in slot k
+                                                  of 16 slots of 17.871 um from the west
+east   M4    137   y 144.01 to 154.48             ``tx_valid``, ``tx_data`` and ``tx_ready`` of lane 0
+east   M4          y 100.04 to 107.72             the same of lane 1
+east   M4          y 53.29 to 87.66               the same of lane 2
+east   M4          y 11.92 to 46.57               the same of lane 3
+east   M4          y 96.30                        ``tx_slot``
+south  M5    106   x 113.00 to 172.91             ``cfg_*`` (AXI4-Lite)
+west   M4    152   y 179.05 to 187.50             ``mod_valid``, ``mod_data``, ``mod_user`` and ``mod_ready`` of
                                                   lane 0
-west   M4          y 60.97 to 109.26              the same of lane 1
-west   M4          y 7.21 to 54.16                the same of lane 2
+west   M4          y 96.40 to 141.90              the same of lane 1
+west   M4          y 78.16 to 89.20               the same of lane 2
+west   M4          y 3.08 to 46.57                the same of lane 3
 ====== ===== ===== ============================== ================================================================
 
-The pin places come from ``flow/pins.tcl`` and were read from ``views/ulse.lef``. The closest pins of a group are
-0.096 um apart (two tracks).
+The pin places come from ``flow/pins.tcl`` and were read from ``build/ulse/final.def``. The closest pins of a group
+are 0.096 um apart (two tracks).
 
 
 Interfaces
@@ -129,12 +134,12 @@ is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 ============ =========================== ========= ========= ======== ===================== =====================
 interface    ports                       clock     outside   inside   setup slack SS/TT/FF  hold slack SS/TT/FF
 ============ =========================== ========= ========= ======== ===================== =====================
-west         ``mod_*``                   clk_core  305 ps    373 ps   +97.7/+181.1/+224.3   +40.0/+25.4/+17.3
-east         ``tx_*``                    clk_core  441 ps    237 ps   +32.9/+90.4/+117.9    +49.0/+29.9/+18.8
-south        ``cfg_*``                   clk_cfg   610 ps    746 ps   +439.9/+527.7/+573.7  +63.0/+39.5/+23.3
-core reset   ``rst_core_n``              clk_core  305 ps    373 ps   +154.4/+215.8/+249.2  +65.1/+40.4/+27.0
-cfg reset    ``rst_cfg_n``               clk_cfg   610 ps    746 ps   +524.4/+586.2/+619.0  +72.0/+47.1/+29.7
-scan         ``scan_in``, ``scan_out``   shift     4 ns      6 ns
+west         ``mod_*``                   clk_core  305 ps    373 ps   +122.5/+196.5/+235.8  +59.9/+38.1/+21.9
+east         ``tx_*``                    clk_core  441 ps    237 ps   +30.9/+90.8/+121.2    +34.5/+21.9/+11.5
+south        ``cfg_*``                   clk_cfg   610 ps    746 ps   +405.6/+505.8/+559.0  +72.3/+44.9/+26.8
+core reset   ``rst_core_n``              clk_core  305 ps    373 ps   +150.4/+214.2/+247.4  +56.1/+37.1/+24.2
+cfg reset    ``rst_cfg_n``               clk_cfg   610 ps    746 ps   +486.9/+564.8/+603.7  +79.1/+52.4/+33.8
+scan         ``scan_in``, ``scan_out``   shift     4 ns      6 ns     +5707/+5789/+5837     +27.1/+21.6/+16.5
 ============ =========================== ========= ========= ======== ===================== =====================
 
 The east budget is 65% of the period (441 ps), because the top spends the rest on repeaters across the die, and
@@ -143,11 +148,15 @@ are 45% of their clock's period, and the scan ports are timed in the shift mode 
 input and output delay is 0 at every port. ``tx_ready`` is a level that the transport holds high while it takes
 samples, not a handshake.
 
-The slack columns are the worst over the paths from the group's inputs and to its outputs, measured by
-``scripts/clock_report`` in one session a corner (see Clocks). Such a session takes, as the constraints do, the
-register nearest the mean arrival at its own corner as the reference. The fifth whole sign-off run, which takes
-one reference for its three corners, found the worst setup path of the block at SS from ``tx_ready[2]`` to its pin
-register, at +34.1 ps.
+The slack columns are the worst over the paths from the group's inputs and to its outputs, in sign-off's slack
+check of the release 2.0 layout (``signoff run signoff/ulse.toml --only slack``, which passed), read from the
+end list of its timing reports (``build/signoff/slack_rc/timing/func`` and, for the scan row,
+``timing/shift``). Each corner there takes the register nearest the mean arrival at its own corner as the
+reference. That list holds each end once, with its worst path, and the worst paths from the ``cfg_*`` inputs end
+at registers that have a worse path from inside the block, so the south setup column is that of
+``scripts/clock_report`` (see Clocks) on the flow's extraction. Where both see the same path, the two agree within
+1.2 ps. The worst setup path of the block at SS is the east port's, from ``tx_ready[1]`` to its pin register, at
++30.9 ps.
 
 
 Clocks
@@ -163,21 +172,23 @@ clock generated from ``clk_core`` by division at its divider, so that the phase 
 Each clock has its own tree from the middle of the north edge, and the two trees are built to equal insertion
 delay. The insertion delay of a clock pin is taken midway between the early and late arrival of the rising edge, as
 the port constraints take it, so that the 5% derate on either side drops out. The figures are those of the release
-1.1 layout (commit 31c003c), measured with ``make clock-report``, which runs ``scripts/clock_report
+2.0 layout (commit 6103ce2), measured with ``make clock-report``, which runs ``scripts/clock_report
 build/ulse/final.v build/ulse/16_finish.spef ss`` (and ``tt``, ``ff``). The script reads the routed netlist, its
-extraction and the functional constraints in OpenSTA, one corner a session.
+extraction and the functional constraints in OpenSTA, one corner a session. The memory clock pins are listed apart
+from the registers.
 
 ======================================= ======= ======================= ======================= =======================
 sinks                                   count   SS mean (min to max)    TT mean (min to max)    FF mean (min to max)
 ======================================= ======= ======================= ======================= =======================
-``clk_core`` registers                  18,752  246.8 (236.5 to 259.6)  182.4 (173.4 to 193.0)  146.3 (136.8 to 156.3)
-``clk_cfg`` registers                   5,558   255.3 (245.1 to 263.3)  188.8 (182.6 to 193.7)  151.2 (145.9 to 156.8)
-frame-buffer clock pins (``clk_core``)  6       214.5 (204.8 to 221.0)  161.1 (154.3 to 166.1)  131.6 (126.5 to 135.8)
-ring read clock pins (``clk_core``)     6       257.6 (252.6 to 262.8)  189.0 (185.2 to 192.3)  150.7 (146.7 to 154.0)
-``clk_cfg`` mean less ``clk_core`` mean         +8.5                    +6.4                    +4.9
+``clk_core`` registers                  25,039  305.7 (289.4 to 316.0)  226.1 (215.7 to 233.3)  180.7 (172.8 to 187.3)
+``clk_cfg`` registers                   7,364   321.4 (313.5 to 330.4)  239.7 (234.8 to 245.8)  193.5 (187.5 to 198.7)
+frame-buffer clock pins (``clk_core``)  8       263.1 (255.7 to 271.6)  195.8 (191.7 to 201.0)  157.1 (154.7 to 160.6)
+ring clock pins (``clk_core``)          8       317.1 (314.4 to 323.0)  235.3 (233.8 to 238.0)  188.6 (186.9 to 189.7)
+``clk_cfg`` mean less ``clk_core`` mean         +15.6                   +13.5                   +12.8
 ======================================= ======= ======================= ======================= =======================
 
-Times are in ps. The fifth whole sign-off run measured a clock skew of 23.2 ps and a port skew of 10.2 ps.
+Times are in ps. The frame-buffer clock pins are clocked two tree levels above the register leaves, so they run
+42.6 ps (SS) ahead of the ``clk_core`` registers' mean.
 
 A top that reads the timing models sees the block's clock pins as sinks with the insertion delay above, and should
 balance them so that its own registers at the far end of each interface get their edge with the block's
@@ -187,11 +198,11 @@ the same command, is:
 =============== ======= ======= =======
 port registers  SS      TT      FF
 =============== ======= ======= =======
-west            7.2 ps  7.2 ps  8.1 ps
-east            8.2 ps  8.4 ps  9.3 ps
-south           6.8 ps  4.3 ps  3.3 ps
-``rst_core_n``  0.8 ps  0.1 ps  0.5 ps
-``rst_cfg_n``   4.6 ps  4.0 ps  3.5 ps
+west            12.6 ps 6.4 ps  4.3 ps
+east            2.9 ps  2.2 ps  2.3 ps
+south           2.7 ps  2.6 ps  3.8 ps
+``rst_core_n``  7.6 ps  5.0 ps  3.6 ps
+``rst_cfg_n``   7.9 ps  4.5 ps  2.6 ps
 =============== ======= ======= =======
 
 Phase of ``clk_cfg`` at the boundary
@@ -206,15 +217,15 @@ uncertainty, from the same command:
 =========================================== ========= ========= =========
 figure                                      SS        TT        FF
 =========================================== ========= ========= =========
-``clk_core`` to ``clk_cfg``, setup slack    +237.7    +365.3    +437.3
-``clk_core`` to ``clk_cfg``, hold slack     +81.9     +51.2     +33.2
-``clk_cfg`` to ``clk_core``, setup slack    +135.3    +287.8    +372.2
-``clk_cfg`` to ``clk_core``, hold slack     +52.3     +31.3     +21.3
-``clk_cfg`` may arrive before ``clk_core``  52.3      31.3      21.3
-``clk_cfg`` may arrive after ``clk_core``   81.9      51.2      33.2
+``clk_core`` to ``clk_cfg``, setup slack    +150.3    +305.7    +393.4
+``clk_core`` to ``clk_cfg``, hold slack     +103.7    +63.8     +40.9
+``clk_cfg`` to ``clk_core``, setup slack    +109.1    +267.7    +349.0
+``clk_cfg`` to ``clk_core``, hold slack     +41.2     +27.8     +21.4
+``clk_cfg`` may arrive before ``clk_core``  41.2      27.8      21.4
+``clk_cfg`` may arrive after ``clk_core``   103.7     63.8      40.9
 =========================================== ========= ========= =========
 
-Times are in ps. At FF the window is 21.3 ps early to 33.2 ps late, and a flat timing of the top reads these hold
+Times are in ps. At FF the window is 21.4 ps early to 40.9 ps late, and a flat timing of the top reads these hold
 slacks 4 to 6 ps worse (see Hold).
 
 Hold
@@ -226,16 +237,18 @@ reads its hold 4 to 6 ps worse than the block alone. That allowance is the flow'
 ====== ================= ================= ==================================
 corner sign-off hold     ``clock_report``  left after 4 to 6 ps at a flat top
 ====== ================= ================= ==================================
-SS     +32.8 ps          +32.9 ps          +26.8 to +28.8 ps
-TT     +20.9 ps          +21.8 ps          +14.9 to +16.9 ps
-FF     +13.4 ps          +13.7 ps          +7.4 to +9.4 ps
+SS     +27.1 ps          +25.9 ps          +21.1 to +23.1 ps
+TT     +21.5 ps          +21.5 ps          +15.5 to +17.5 ps
+FF     +11.5 ps          +11.7 ps          +5.5 to +7.5 ps
 ====== ================= ================= ==================================
 
-The sign-off column is the fifth whole sign-off run, which extracts the layout afresh. The ``clock_report`` column
-is the worst hold slack of its sessions on the flow's extraction (``16_finish.spef``), which also gives the flow's
-+32.9 ps (SS) and +13.7 ps (FF). The last column is taken from the sign-off figure. The worst hold paths at TT and
-FF are scan links between two phase registers of one user context. In the same sessions setup is +32.9 ps (SS),
-+90.4 ps (TT) and +117.9 ps (FF), against the sign-off run's +34.1, +90.2 and +117.8 ps.
+The sign-off column is sign-off's slack check of the release 2.0 layout, which extracts the layout afresh. The
+``clock_report`` column is the worst hold slack of its sessions on the flow's extraction (``16_finish.spef``).
+The flow's own report of the finished stage (``build/ulse/16_finish.rpt``) gives +25.2 ps at SS and +11.4 ps at
+FF. The last column is taken from the sign-off figure. The worst hold path at SS is a scan link from
+``scan_in[2]`` into its first flop, at TT a scan link inside lane 1's shadow registers, and at FF the ``tx_slot``
+pin register, with lane 1's frame-buffer write data 0.2 ps behind it. In the same sessions ``clock_report`` gives
+setup of +29.7 ps (SS), +91.2 ps (TT) and +121.9 ps (FF), against the sign-off check's +30.9, +90.8 and +121.2 ps.
 
 
 Resets and start-up
@@ -272,9 +285,12 @@ At power-up the top should use this order:
 5. Raise ``tx_slot``. Its first rising edge starts every lane, and a commit pending at the start is taken at the
    user's first burst, in processed window 0.
 
-The shortest resets in the testbench are 6 ``clk_core`` cycles for the core reset alone and 2 ``clk_cfg`` cycles
-for the cfg reset alone. A core reset in operation needs a new ``tx_slot`` start after it, and a pending commit
-kept through it is taken with every field at the first burst after that start.
+The shortest resets with a specified outcome in the testbench are 6 ``clk_core`` cycles for the core reset alone
+and 2 ``clk_cfg`` cycles for the cfg reset alone. The testbench's ``test=short_resets`` releases each reset after
+one to three edges ahead of the power-up reset and then checks the lanes against the model, but no outcome is
+specified for a reset that short, so the top must not rely on one. A core reset in operation needs a new
+``tx_slot`` start after it, and a pending commit kept through it is taken with every field at the first burst
+after that start.
 
 The first transfer after each reset, counted in edges of the port's clock, is:
 
@@ -308,64 +324,64 @@ to the chip grid, which lands on the M7 straps.
 ===== ====== ====== ========= ========= =============================== ========================
 net   layer  straps width     pitch     centres                         extent
 ===== ====== ====== ========= ========= =============================== ========================
-VDD   M7     22     0.544 um  10.8 um   x = 10.26 + 10.8k, k = 0 to 21  y = 2.151 to 163.359 um
-VSS   M7     23     0.544 um  10.8 um   x = 4.86 + 10.8k, k = 0 to 22   y = 2.151 to 163.359 um
+VDD   M7     26     0.544 um  10.8 um   x = 10.26 + 10.8k, k = 0 to 25  y = 2.151 to 188.469 um
+VSS   M7     26     0.544 um  10.8 um   x = 4.86 + 10.8k, k = 0 to 25   y = 2.151 to 188.604 um
 ===== ====== ====== ========= ========= =============================== ========================
 
-The straps of the two nets alternate 5.4 um apart (``flow/grid.tcl``). Below them the block has M6 straps of
-0.288 um at 10.8 um, M5 straps of 0.12 um at 5.4 um with extra straps over the ring memories, and rails on M1 and
-M2 (``runs/power_grid.rst``).
+The straps of the two nets alternate 5.4 um apart (``flow/grid.tcl``), as ``build/ulse/final.def`` places them.
+Below them the block has M6 straps of 0.288 um at 10.8 um, M5 straps of 0.12 um at 5.4 um with extra straps over
+the ring memories, and rails on M1 and M2 (``runs/power_grid.rst``).
 
-The block draws 150.9 mW on the testbench's workload (``test=workload``) at TT, in the fifth whole sign-off run.
-About 103 mW of it is the memories, an estimate. At 0.7 V that is about 216 mA per rail for one instance and
-0.86 A for four.
+The block draws 201.0 mW on the testbench's workload (``test=workload``) at TT, in sign-off's power check of the
+release 2.0 layout (``signoff run signoff/ulse.toml --only power,ir``, which passed). About 137.7 mW of it is the
+memories, an estimate. At 0.7 V that is about 287 mA per rail for one instance and 1.15 A for four.
 
-The static drop from the M7 pins to the cell rails, in the fifth whole sign-off run, is:
+The static drop from the M7 pins to the cell rails, in the ir check of the same run, is:
 
 ===== ================= ======= ========== ==========================================================
 rail  drop              limit   left       worst point
 ===== ================= ======= ========== ==========================================================
-VDD   1.76% (12.3 mV)   2.5%    0.74%      the west ring memory of lane 1
-VSS   2.11% (14.8 mV)   2.5%    0.39%      the north edge of lane 2's frame-buffer pin channel, at a
-                                                  frame-buffer clock buffer
+VDD   1.75% (12.3 mV)   2.5%    0.75%      the west ring memory of lane 3 (x 229.3, y 25.6 um)
+VSS   1.62% (11.3 mV)   2.5%    0.88%      the east ring memory of lane 3 (x 255.9, y 25.2 um)
 ===== ================= ======= ========== ==========================================================
 
-The drop was solved with every M7 strap of a net held at the ideal supply along its whole length (22 VDD and 23
+The drop was solved with every M7 strap of a net held at the ideal supply along its whole length (26 VDD and 26
 VSS pin shapes). The chip grid must therefore connect to every strap, and the drop along a strap between the chip's
 M8 straps counts against the levels above. Static drops of the levels add, and the specification (Uplink scenario
 engine, Power grid) gives the block 2.5% of a chip budget of 5% per rail, so the chip grid keeps 2.5% (17.5 mV at
-0.7 V) per rail from the bumps to the block's pins. This layout would leave the levels above up to 3.24% on VDD and
-2.89% on VSS, but that margin rests on the memories' estimated power, so the top should plan with 2.5%.
+0.7 V) per rail from the bumps to the block's pins. This layout would leave the levels above up to 3.25% on VDD and
+3.38% on VSS, but that margin rests on the memories' estimated power, so the top should plan with 2.5%.
 
 
 Test
 ----
 
-Scan is full. The 24,310 flops are ``SDFHx*`` scan flops with QN only, stitched by location after global
-placement into 16 chains of 1519 to 1520 flops. Once the clock trees stand, each chain is stitched again in the
+Scan is full. The 32,403 flops are ``SDFHx*`` scan flops with QN only, stitched by location after global
+placement into 16 chains of 2,025 to 2,026 flops. Once the clock trees stand, each chain is stitched again in the
 order of the tree with the same flops, lockup latch and ports, so the order within a chain follows clock leaves
-rather than location. A chain of odd length inverts the shifted data. ``scan_en`` drives
-a buffer tree to every scan flop and to the test enable of every clock gate, so gated registers shift.
+rather than location. A chain of odd length inverts the shifted data. ``scan_en`` drives a buffer tree to every
+scan flop and to the test enable of every clock gate, so gated registers shift.
 
 ================================== ============================================================================
 chains                             contents
 ================================== ============================================================================
-0 to 4, 14, 15                     ``clk_core`` flops only, no lockup latch
-5 to 13                            ``clk_cfg`` flops first, then one ``DLLx1`` lockup latch, open while
-                                   ``clk_cfg`` is low, then ``clk_core`` flops
-2, 5, 7, 10, 13, 15                1520 flops, not inverting
-the others                         1519 flops, inverting
+0 to 4, 15                         ``clk_core`` flops only, no lockup latch
+5 to 14                            ``clk_cfg`` flops first (90 to 977 of them), then one ``DLLx1`` lockup latch,
+                                   open while ``clk_cfg`` is low, then ``clk_core`` flops
+5, 10, 15                          2,026 flops, not inverting
+the others                         2,025 flops, inverting
 ================================== ============================================================================
 
-``build/ulse/scan_chains.txt`` lists each chain's cells from ``scan_in[k]`` to ``scan_out[k]``. In the shift mode
-(``constraints/ulse_shift.sdc``) the tester holds ``scan_en`` high and drives both clock pins with the same 100 MHz
-clock in phase, so the top must bypass its ``clk_cfg`` divider in test. The scan ports are timed at 40% of 10 ns
-each way, and the fifth whole sign-off run gave +4.76 ns of setup in shift at SS. In the functional mode
-``scan_en`` must be held low, and the constraints set it to 0.
+``build/ulse/scan_chains.txt`` lists each chain's cells from ``scan_in[k]`` to ``scan_out[k]``. ``make
+check-chains`` passed on the release 2.0 layout: 16 of 16 chains stitched, lengths 2,025 and 2,026, 10 lockup
+latches. In the shift mode (``constraints/ulse_shift.sdc``) the tester holds ``scan_en`` high and drives both clock
+pins with the same 100 MHz clock in phase, so the top must bypass its ``clk_cfg`` divider in test. The scan ports
+are timed at 40% of 10 ns each way, and sign-off's slack check gave +4.75 ns of setup in shift at SS. In the
+functional mode ``scan_en`` must be held low, and the constraints set it to 0.
 
-``scripts/scan_shift build/ulse/final.v``, run on the release 1.1 layout, traced the 16 chains through 24,310 of
-24,310 scan flops and passed (every chain shifts 64 bits after its length). No capture mode
-is constrained and no test patterns exist, so there is no fault coverage figure.
+``scripts/scan_shift build/ulse/final.v``, run on the release 2.0 layout, traced the 16 chains through 32,403 of
+32,403 scan flops and passed (every chain shifts 64 bits after its length). No capture mode is constrained and no
+test patterns exist, so there is no fault coverage figure.
 
 
 Placement rules
@@ -380,10 +396,14 @@ Placement rules
   (``flow/taps.tcl``). The pins are best reached straight outward on their own layer, so the tracks in front of
   each pin group should stay free on M4 (east and west) and M5 (north and south). The densest group is the AXI
   group, 106 pins within 60 um of the south edge.
-- Port registers: the flow places the reset pin registers and the first register behind every ``mod_valid``,
-  ``mod_data`` and ``mod_user`` pin at their pins and holds them there, so the delay from those pins to their
-  registers does not change from one layout of the block to the next. The east port's registers stand within
-  6 um of their pins without a rule, because the 237 ps that the port leaves inside the block allow no more.
+- Port registers: the flow places the two reset pin registers in the top row below their pins, and the first
+  register behind each ``mod_valid``, ``mod_data`` and ``mod_user`` pin (148 at four lanes) in the west channel
+  row at its pin's height, and holds them there (``flow/global_place.tcl``, and the run record West port registers).
+  The delay from those pins to their registers therefore does not change from one layout of the block to the next.
+  In the release 2.0 layout the west registers stand 3.1 um from their pins on average and 4.9 um at most. The east
+  port's registers stand 4.6 um from their pins on average and 7.0 um at most without a rule, because the 237 ps
+  that the port leaves inside the block allow no more. Distances run from the centre of a pin to the origin of its
+  register in ``build/ulse/final.def``.
 - Orientation: R0 is the orientation the block was designed for, with the modulator to the west, the transport to
   the east and the clocks and resets to the north. The block's timing does not depend on its orientation, but a
   mirrored block turns the east pins away from the transport. The origin must keep the block's sites and rows on
@@ -393,18 +413,20 @@ Placement rules
   orientation origin x, modulo 0.432 um        origin y, modulo 2.16 um
   =========== ================================ ================================
   R0          0                                0
-  MY          0.324                            0
-  MX          0                                1.89
-  R180        0.324                            1.89
+  MY          0.270                            0
+  MX          0                                0.54
+  R180        0.270                            0.54
   =========== ================================ ================================
 
-  The table assumes a top whose sites, rows and tracks start from its own origin as the platform defines them. Only
-  R0 has been used.
+  The table assumes a top whose sites, rows and tracks start from its own origin as the platform defines them, and
+  is derived from the outline of 285.930 x 190.620 um. Only R0 has been used.
 
 
 Not measured
 ------------
 
+- This layout has not been through a whole sign-off run. Its sign-off figures come from the slack, power and ir
+  checks run alone, and the clocks, electrical, routing, DRC and LVS checks were not run on it here.
 - The hold that a flat top loses (4 to 6 ps) is the flow's allowance. No top exists, so it has not been measured.
 - No top has routed to the abstract, so the halo, the free tracks in front of the pins and the origin table are
   unchecked.

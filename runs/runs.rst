@@ -59,3 +59,4 @@ Records
 - `West port hold, flow against sign-off <port_hold.rst>`_
 - `Hold cells at four lanes against release 1.1 <hold_growth.rst>`_
 - `West port registers <west_port_registers.rst>`_
+- `Hold repair in the ECO stage <eco_hold_repair.rst>`_
