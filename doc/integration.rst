@@ -10,8 +10,9 @@ and the cycle behaviour at them are specified in the interface specification (Up
 Every figure below is of the release 2.0 layout (commit 6103ce2). Commit 6103ce2 changes only the testbench after
 commit 8eba33c, so the build of 8eba33c through ``make`` is that layout, and the figures were taken on it. Each
 figure names the make target, script or sign-off check that measured it. The sign-off figures come from checks run
-alone with ``signoff run signoff/ulse.toml --only ...``, not from a whole sign-off run, which has not been made of
-this layout. Commands are given from the checkout, with ``build`` linked to the build folder.
+alone with ``signoff run signoff/ulse.toml --only ...`` on that build. The whole sign-off run of release 2.0 (run
+record Release 2.0 sign-off run) rebuilt the same ``final.def`` byte for byte and gave the same slack, power and
+drop figures. Commands are given from the checkout, with ``build`` linked to the build folder.
 
 
 Hand-off views
@@ -425,8 +426,8 @@ Placement rules
 Not measured
 ------------
 
-- This layout has not been through a whole sign-off run. Its sign-off figures come from the slack, power and ir
-  checks run alone, and the clocks, electrical, routing, DRC and LVS checks were not run on it here.
+- The clocks, electrical, routing, DRC and LVS figures of this layout come only from the whole sign-off run of
+  release 2.0, which passed them, with a clock skew of 26.6 ps and a port skew of 12.6 ps.
 - The hold that a flat top loses (4 to 6 ps) is the flow's allowance. No top exists, so it has not been measured.
 - No top has routed to the abstract, so the halo, the free tracks in front of the pins and the origin table are
   unchecked.

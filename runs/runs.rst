@@ -26,6 +26,7 @@ four lanes, first layout    scratch routed, GDS       +21.8    0         +12.9  
 four lanes, run 4           scratch routed, GDS       +23.9    0         +10.2  0         0     21,615
 four lanes, run 7           32061ec routed, GDS       +23.8    0         +13.2  0         0     21,511
 west port registers held    scratch setup repair      +34.1    0         \-     \-        \-    20,739
+release 2.0                 6103ce2 routed, GDS       +29.2    0         +11.4  0         0     21,381
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 The two scratch rows were built from commit 01df3d2 with the synthesis settings of Register pairing in the rtl
@@ -35,7 +36,8 @@ were built from the working tree before commit 31c003c and differ from it as tha
 The four-lane rows are runs 1, 4 and 7 of Four lanes: synthesis and outline, built from the working tree before
 the commits that it names. Their core is 52,464 um2, and their area holds a fourth lane. Their hold is the FF hold
 after the ECO stage. The row of West port registers was placed from run 7's floorplan with the rule of that
-record, at four threads (20,711 um2 for run 7 at the same stage).
+record, at four threads (20,711 um2 for run 7 at the same stage). The release 2.0 row is the layout of its whole sign-off run, with
+the open extractor in every routed stage, and its area is sign-off's cell area.
 
 Records
 -------
@@ -60,3 +62,5 @@ Records
 - `Hold cells at four lanes against release 1.1 <hold_growth.rst>`_
 - `West port registers <west_port_registers.rst>`_
 - `Hold repair in the ECO stage <eco_hold_repair.rst>`_
+- `Coverage and mutant survivors at four lanes <coverage_mutants.rst>`_
+- `Release 2.0 sign-off run <signoff_release_2_0.rst>`_
