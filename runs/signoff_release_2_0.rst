@@ -105,5 +105,11 @@ violations) and the view check, which passed all 36 comparisons at SS and FF, th
 Not met
 -------
 
-The layout holds 4,125 hold cells where at most 4,000 are allowed (Hold repair in the ECO stage). ``signoff/pending``
+``make release`` ran the release bars on the same build after the run, in 2 h 5 min, and ended::
+
+    SIGNOFF FAIL ulse (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+The rtl check failed there with 26,477 of 31,707 next states not shown equal, the open row above. The layout holds
+4,125 hold cells where at most 4,000 are allowed (Hold repair in the ECO stage). ``signoff/pending``
 lists it.
