@@ -48,7 +48,8 @@
       "+test=commit",
       "+test=overflow",
       "+test=delay_steps",
-      "+test=short_resets"
+      "+test=short_resets",
+      "+test=burst_boundary"
     ]
   },
   "spec": "doc/plan.rst",

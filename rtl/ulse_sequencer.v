@@ -240,7 +240,8 @@ module ulse_sequencer (
 
   assign ctx_read_select = fetch_select;
 
-  assign stage_go = fetch_run & (fetch_sample == 6'd0);
+  // a start in the cycle of a burst's first fetch cancels that burst before its commit take and store-back
+  assign stage_go = fetch_run & (fetch_sample == 6'd0) & ~start;
   assign take_now = {USERS{stage_go}} & fetch_select & commit_pending & ~commit_ack_q;
   assign take = |take_now;
   assign reload_now = |(reload_q & fetch_select);
@@ -277,12 +278,18 @@ module ulse_sequencer (
   reg  [11:0] s1_gain;
   reg         s1_enable;
   reg  [8:0]  s1_last_prior;
+  reg         s1_previous;
+  reg         cur_valid;
 
+  // s1_previous marks a burst in progress at stage_go, which completes with its phase store-back
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       s1_valid <= 1'b0;
-    else
+      s1_previous <= 1'b0;
+    end else begin
       s1_valid <= stage_go;
+      s1_previous <= stage_go & cur_valid;
+    end
   end
 
   always @(posedge clk) begin
@@ -308,6 +315,7 @@ module ulse_sequencer (
   reg         s2_enable;
   reg  [8:0]  s2_limit;
   reg  [8:0]  s2_last_new;
+  reg         s2_previous;
 
   wire [8:0]  s1_offset;
   wire [8:0]  s1_offset_end;
@@ -316,10 +324,13 @@ module ulse_sequencer (
   assign s1_offset_end = s1_offset + 9'd63;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       s2_valid <= 1'b0;
-    else
+      s2_previous <= 1'b0;
+    end else begin
       s2_valid <= s1_valid;
+      s2_previous <= s1_previous;
+    end
   end
 
   always @(posedge clk) begin
@@ -349,7 +360,6 @@ module ulse_sequencer (
   assign ctx_main_last = s2_last_new;
 
   // burst registers and the running phase
-  reg         cur_valid;
   reg  [11:0] cur_select;
   reg  [6:0]  cur_offset;
   reg  [31:0] cur_step;
@@ -383,7 +393,7 @@ module ulse_sequencer (
         cur_valid <= 1'b0;
       else if (ctl2_valid && burst_start)
         cur_valid <= 1'b1;
-      phase_end_valid <= ctl2_valid & burst_start & cur_valid;
+      phase_end_valid <= s2_previous;
     end
   end
 
