@@ -286,12 +286,9 @@ At power-up the top should use this order:
 5. Raise ``tx_slot``. Its first rising edge starts every lane, and a commit pending at the start is taken at the
    user's first burst, in processed window 0.
 
-The shortest resets with a specified outcome in the testbench are 6 ``clk_core`` cycles for the core reset alone
-and 2 ``clk_cfg`` cycles for the cfg reset alone. The testbench's ``test=short_resets`` releases each reset after
-one to three edges ahead of the power-up reset and then checks the lanes against the model, but no outcome is
-specified for a reset that short, so the top must not rely on one. A core reset in operation needs a new
-``tx_slot`` start after it, and a pending commit kept through it is taken with every field at the first burst
-after that start.
+The interface specification (Resets) gives the outcome of each reset at any length, down to one edge of its clock. A
+core reset in operation needs a new ``tx_slot`` start after it, and a pending commit kept through it is taken with
+every field at the first burst after that start.
 
 The first transfer after each reset, counted in edges of the port's clock, is:
 
@@ -337,21 +334,21 @@ The block draws 201.0 mW on the testbench's workload (``test=workload``) at TT, 
 release 2.0 layout (``signoff run signoff/ulse.toml --only power,ir``, which passed). About 137.7 mW of it is the
 memories, an estimate. At 0.7 V that is about 287 mA per rail for one instance and 1.15 A for four.
 
-The static drop from the M7 pins to the cell rails, in the ir check of the same run, is:
+The chip grid and the block share the specification's limit of 2.5% per rail on static drop (Uplink scenario engine,
+Power grid). The block drops 1.75% on VDD and 1.62% on VSS at its estimated power, which leaves 0.75% and 0.88% to the
+levels above (run record Release 2.0 sign-off run, ir check). The drop runs from the block's M7 pins to the cell
+rails, and its worst points are:
 
-===== ================= ======= ========== ==========================================================
-rail  drop              limit   left       worst point
-===== ================= ======= ========== ==========================================================
-VDD   1.75% (12.3 mV)   2.5%    0.75%      the west ring memory of lane 3 (x 229.3, y 25.6 um)
-VSS   1.62% (11.3 mV)   2.5%    0.88%      the east ring memory of lane 3 (x 255.9, y 25.2 um)
-===== ================= ======= ========== ==========================================================
+===== ========= ==========================================================
+rail  drop      worst point
+===== ========= ==========================================================
+VDD   12.3 mV   the west ring memory of lane 3 (x 229.3, y 25.6 um)
+VSS   11.3 mV   the east ring memory of lane 3 (x 255.9, y 25.2 um)
+===== ========= ==========================================================
 
 The drop was solved with every M7 strap of a net held at the ideal supply along its whole length (26 VDD and 26
 VSS pin shapes). The chip grid must therefore connect to every strap, and the drop along a strap between the chip's
-M8 straps counts against the levels above. Static drops of the levels add, and the specification (Uplink scenario
-engine, Power grid) gives the block 2.5% of a chip budget of 5% per rail, so the chip grid keeps 2.5% (17.5 mV at
-0.7 V) per rail from the bumps to the block's pins. This layout would leave the levels above up to 3.25% on VDD and
-3.38% on VSS, but that margin rests on the memories' estimated power, so the top should plan with 2.5%.
+M8 straps counts against the levels above.
 
 
 Test

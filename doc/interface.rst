@@ -77,8 +77,8 @@ D_START     3                        slot edge of a start to the edge at which `
                                      stream stops
 T_FILL      19                       slot edge of a start to the edge at which ``mod_ready`` rises, at least
                                      D_START + 16
-T_BURST     788                      slot edge of a start to the last edge at which ``cfg_bvalid`` of a
-                                     COMMIT can rise for user 0 to take it in processed window 0
+T_BURST     788                      slot edge of a start to the edge at which user 0's burst in processed
+                                     window 0 begins
 D_CORE      3                        core reset edge to the first edge at which the lanes act on the new level
 D_CFG       2                        cfg reset edge to the first ``clk_cfg`` edge at which the AXI slave acts on
                                      the new level, in ``clk_cfg`` edges
@@ -107,7 +107,8 @@ at the edge of a stream slot                    outcome
 ``mod_ready`` is low while the core reset acts and until the first start. At every start it falls at D_START (if
 high), stays low until T_FILL, and rises for the fill window. While it is low the modulator discards any sample that
 it holds, and within 8 cycles of its fall the modulator presents only window 0, user 0, sample 0 of the new stream,
-or nothing. A start cuts the current window short, and the old stream's samples are never used.
+or nothing. A start cuts the current window short, and the old stream's samples are never used. Whether an error
+in the old stream's transfers after an off-grid slot edge sets its flag is free.
 
 
 East port
@@ -141,9 +142,14 @@ any other edge after a start                                    slot-off-grid fl
 =============================================================== ==================================================
 
 A start drops ``mod_ready``, begins a fill window, sweeps the ring, zeroes the tail store and sets every user's LAST
-to -1. Active contexts are kept. The burst in progress at an off-grid edge is abandoned: its samples still in the
-pipeline never reach the ring, its DELAY keeps the store-back made at its burst start, and its PHASE is not stored
-back. The grid of a restart counts from its own slot edge.
+to -1. Active contexts are kept. The grid of a restart counts from its own slot edge.
+
+User u's burst in processed window w begins at the edge T_BURST + 768w + 64u after its start's slot edge and ends
+where the next begins. The burst in progress at the edge D_START after an off-grid slot edge is abandoned. Its
+samples still in the pipeline never reach the ring, its DELAY keeps the store-back made at its burst start, and its
+PHASE is not stored back. Every other burst either completes, with PHASE + 64*STEP stored back at its end, or never
+starts. An off-grid slot edge whose D_START edge comes before the first burst of the previous start abandons no
+burst.
 
 
 Registers
@@ -200,7 +206,9 @@ accumulating.
 
 A commit whose ``cfg_bvalid`` rises at or before the edge T_BURST + 768w + 64u after the slot edge is taken by
 user u in processed window w, or earlier if it was pending before. One that rises later is taken in window w + 1. A
-COMMIT read returns the pending mask, so software can poll it.
+COMMIT read returns the pending mask, so software can poll it. A COMMIT read whose address handshake is at or after
+the user's edge T_BURST + 768w + 64u of the take shows the user as not pending, unless a later COMMIT has made it
+pending again.
 
 A COMMIT of a user that is already pending sets nothing new. If it reaches the commit stage before the lane's
 acknowledge of the pending commit arrives, it joins that commit and is answered no later than one edge after the
@@ -212,12 +220,13 @@ STATUS
 ~~~~~~
 
 The flags are sticky. A write of one to a bit clears that flag, and a write of one to bit 2 also clears LOST. The
-configuration side holds the clear request until the lane has cleared the flags, and returns the write response
-after that. An event at the edge at which its flag is cleared keeps the flag set, and a lost sample at the edge at
-which LOST is cleared leaves LOST at 1. That edge lies between the handshake and the response, so an event in that
-interval may or may not be seen after the response, and an event after the response always is. The lane may act on the
-clear request at more than one edge of that interval, so the order of a clear and an event inside it is free,
-at STATUS and at LOST alike.
+configuration side holds the clear request until the lane has cleared the flags, and returns the write response after
+that. An event's edge is its edge at the port: the stream slot for an underrun or a tag error, the edge that ends the
+``tx_valid`` cycle for a lost sample, and the slot edge for an off-grid strobe. An event at the edge at which its flag
+is cleared keeps the flag set, and a lost sample at the edge at which LOST is cleared leaves LOST at 1. That edge lies
+between the handshake and the response, so an event in that interval may or may not be seen after the response, and an
+event after the response always is. The lane may act on the clear request at more than one edge of that interval, so
+the order of a clear and an event inside it is free, at STATUS and at LOST alike.
 
 
 AXI handshakes
@@ -271,6 +280,8 @@ While the core reset acts, ``mod_ready`` and ``tx_valid`` are low, from D_CORE a
 ``rst_core_n`` low until D_CORE after the one that takes it high. ``mod_ready`` then stays low until the first
 start.
 
+These outcomes hold for a reset of any length, down to one edge of its clock at the pin register.
+
 
 Requests that meet
 ------------------
@@ -285,8 +296,10 @@ COMMIT of a user whose acknowledge is still high  the write response waits until
                                                   then every user in the mask becomes pending at once
 COMMIT of a user already pending                  stays pending, OKAY
 COMMIT with an empty mask                         OKAY, no effect
-write and read both waiting                       the write is served first if its address and data have both
-                                                  been presented, and otherwise the read goes first
+write and read both waiting                       at a ``clk_cfg`` edge at which the slave is free (no
+                                                  transaction, or the edge completes the last response), it takes
+                                                  the write if ``cfg_awvalid`` and ``cfg_wvalid`` are both high at
+                                                  that edge, and otherwise the read if ``cfg_arvalid`` is high
 read after a write to the same address            returns the written value
 STATUS clear and a new event at the same edge     the flag stays set (LOST restarts at 1)
 GAIN write above GAIN_MAX                         SLVERR, no change

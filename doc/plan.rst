@@ -235,8 +235,8 @@ A start is followed by one fill window, in which the modulator writes window 0 i
 the tail store is zeroed. Window 0 is processed in the next window. No burst starts in the fill window, so no
 DELAY or PHASE store-back and no commit happens there.
 
-User u's burst start in processed window w lies a fixed number of cycles after the start edge, given as T_BURST
-in the interface specification (Constants). The output of processed window w is drained in window w + 1.
+User u's burst in processed window w begins at a fixed edge after the start's slot edge, given in the interface
+specification (Slot strobe). The output of processed window w is drained in window w + 1.
 
 
 Frame buffers and the stream
@@ -297,9 +297,9 @@ in the first cycle after the reset is accepted. The first output sample of windo
 the edge, a constant in every lane and every run, whose value is given in the interface specification (Constants).
 
 A later rising edge a whole number of windows after the start edge changes nothing. An edge off that grid sets the
-sticky slot-off-grid flag in every lane and restarts every lane exactly as a first start. Active contexts are kept,
-LAST becomes -1 and the burst in progress is abandoned: its samples still in the pipeline never reach the ring, its
-DELAY keeps the store-back made at its burst start, and its PHASE is not stored back.
+sticky slot-off-grid flag in every lane and restarts every lane exactly as a first start, with the active contexts
+kept. The interface specification (Slot strobe) gives the burst that the restart abandons and what becomes of its
+DELAY and PHASE.
 
 
 Configuration
@@ -385,12 +385,16 @@ scan flop                    t_cq      t_setup  largest t_logic  t_logic for 150
 ============================ ========= ======== ================ ========================
 
 A stage therefore closes with at most about 525 ps of logic (546 ps with SLVT flops) and keeps no more than 150 ps of
-slack with at least about 382 ps. Every cut of the lane pipeline lies in that window except the two SRAM-read stages
-(the frame-buffer read and the ring read data register) and the drain's read data register, which are exempt. The
-lane pipeline runs from the frame-buffer read to the output register. The write side and the port registers are held
-to the port budgets instead, and the stage table lists their slack apart with that reason. Synthesis maps to LVT
-alone, and the layout's setup repair swaps cells to SLVT wherever timing needs it. The routed four-lane layout holds
-14.6% SLVT cells (Four lanes: synthesis and outline), and release 1.1 held 10.3%.
+slack with at least about 382 ps. A stage takes the number of the registers that end it, and the lane pipeline runs
+from the write side to the east port's output register. Every stage of the lane pipeline closes, and none but an SRAM
+read keeps more than 150 ps of slack. The SRAM reads are the frame-buffer read (stage 01), the ring read data register
+and the drain's read data register, and they are exempt from the 150 ps limit. The stage into the frame-buffer macros
+(stage 00, which ends at the ``p00_`` registers and at the macros' input pins, write data included) and the write
+side's registers behind its port registers are held to the window of 0 to 150 ps like every other stage. Only the port
+registers, those fed straight from an input pin or driving an output pin, are held to the port budgets instead, and
+the stage table lists their slack apart. Synthesis maps to LVT alone, and the layout's setup repair swaps cells to
+SLVT wherever timing needs it. The routed four-lane layout holds 14.6% SLVT cells (Four lanes: synthesis and outline),
+and release 1.1 held 10.3%.
 
 
 Floorplan
@@ -511,10 +515,9 @@ Power grid
 Rails run on M1 and M2 along every row. Straps run on M5 (vertical) and M6 (horizontal), and top straps on M7
 (vertical) are the block's supply pins. The M5 straps cross the macros' M4 supply pins.
 
-Static drops of the chip grid and the block add, so the chip's drop budget is shared out. The block's share is the
-specification's 2.5% of the supply on each rail (VDD and VSS each), measured from the block's M7 pins to the cell
-rails. Of a chip budget of 5% per rail, the chip grid keeps the other 2.5% down to those pins. At the typical
-corner used for the drop analysis (0.7 V) the block's share is 17.5 mV.
+Static drops of the chip grid and the block add. The static drop from the chip's supply to the cell rails must stay
+within the specification's 2.5% per rail, shared between the chip grid and the block. The block's part runs from its
+M7 pins to the cell rails. At the typical corner used for the drop analysis (0.7 V), 2.5% is 17.5 mV.
 
 At four lanes the cell power is estimated at about 53 mW (the three-lane estimate of 40 mW scaled by the cell
 count) and the macros at 40 mW (3 mW per frame buffer, 2 mW per ring bank). The cell current of about 76 mA spread
@@ -537,7 +540,7 @@ total                                                            4.62
 ================================ =============================== ============
 
 The M6 straps are fed every 10.8 um by the M7 straps, which are 544 nm wide at 10.8 um pitch per net. The estimate
-uses 26% of the share, which leaves room for the power figure, which is itself an estimate.
+uses 26% of the limit, which leaves room for the chip grid and for the power figure, which is itself an estimate.
 
 At three lanes the workload drew about 151 mW, about twice the estimate and 103 mW of it in the memories, and the
 first layout, with M7 at 21.6 um, dropped 5.8% on VDD and 4.5% on VSS. Most of it lay at the ring macros. A ring
@@ -549,9 +552,9 @@ reach the signal pins along the macro's pin edge (about 570 violations that did 
 belong to the core grid. Over the frame-buffer macros the core straps stay as they are. Release 1.1 dropped 1.76%
 on VDD and 2.11% on VSS.
 
-The four-lane grid is the three-lane one at the same pitches, since the current density is the same. The routed
-four-lane layout drops 1.75% on VDD (12.3 mV, at lane 3's west ring memory) and 1.62% on VSS (11.3 mV, at lane 3's
-east ring memory), which leaves 6.2 mV of the VSS share where release 1.1 left 2.7 (Sixth whole sign-off run).
+The four-lane grid is the three-lane one at the same pitches, since the current density is the same. Its routed
+drop, and what that leaves to the levels above, is given in the integration notes (Uplink scenario engine:
+integration, Power).
 
 Clock structure
 ---------------
@@ -616,9 +619,9 @@ SLVT share                               at most 28% of cells          ``scripts
 frame-buffer read to ring write          at most 28 cycles (18)        ``scripts/latency``, RTL assertion
 strobe to first output                   L_SLOT in every lane and run  testbench, ``test=slot``
 throughput                               12 cycles per output sample   testbench, ``test=workload``
-stage balance                            closes, at most 150 ps kept   ``scripts/stage_table``
+stage balance                            as in Stage window            ``scripts/stage_table``
 fanout after cloning                     at most 32 sinks per flop     ``scripts/fanout``
-static IR drop                           2.5% per rail                 sign-off layout (ir)
+static IR drop                           2.5% per rail, shared         sign-off layout (ir), block's part
 scan chains                              within 10%                    ``scripts/floorplan_check``
 scan shift through every chain           every bit arrives             ``scripts/scan_shift``
 no unknown control output after reset    four-state simulation         ``scripts/reset_sim``
