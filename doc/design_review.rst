@@ -261,6 +261,8 @@ table of targets and in the run records.
        nothing until the power-up reset, and Integration, Resets and start-up gives 6 ``clk_core`` and 2 ``clk_cfg``
        cycles as the shortest resets in the testbench.
      - minor
-     - Open. The interface must either give a shortest reset or have a short reset's outcome tested. Neither
-       ``signoff/pending`` nor the README lists it.
-     - not covered
+     - The interface gives the outcomes under Resets for a reset of any length, down to one edge of its clock at
+       the pin register. After its normal operation, ``test=short_resets`` applies core resets of one to five
+       ``clk_core`` edges and cfg resets of one and two ``clk_cfg`` cycles with the lanes running, and judges each
+       outcome against the model. It passes in the sign-off bench group.
+     - ``test=short_resets``
