@@ -42,7 +42,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 ROUTE_STAGES := 11_cts 11a_restitch 12_cts_repair 13_global_route 14_detail_route 15_eco 16_finish
 ROUTE_INPUTS := flow/platform.tcl flow/scenes.tcl flow/parasitics.tcl flow/extract.tcl flow/stage_report.tcl constraints/ulse_func.sdc constraints/ulse_shift.sdc
 define route_stage
-$(1)_KEY := $$(call key,$(call stage_script,$(1)) $(ROUTE_INPUTS),$$($(previous)_KEY) $(CTS_ARGS))
+$(1)_KEY := $$(call key,$(call stage_script,$(1)) $(ROUTE_INPUTS),$$($(previous)_KEY) $(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 $(1)_STAMP := $(STAMPS)/$(1).$$($(1)_KEY)
 $$($(1)_STAMP): | $$($(previous)_STAMP)
 	@rm -f $(STAMPS)/$(1).*

@@ -14,8 +14,10 @@ set hold_slack [worst_slack_of min {ss ff shift_ss shift_ff}]
 puts [format "routed design: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
 # hold target
-# a top that times this block flat reads its hold 4 to 6 ps worse than the block alone, so the block keeps 10 ps
-set hold_target 10
+# a top that times this block flat reads its hold 4 to 6 ps worse than the block alone, so the block keeps 10 ps.
+# One more ps covers the memories' write-data inputs, which this extraction reads 0.6 ps better than sign-off at ff.
+set hold_target 11
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 
 # pins and places of every net, to find the nets whose wires a repair outdates
 proc net_pins {} {
@@ -39,7 +41,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   # new and changed cells take the global router's estimates, every other net keeps its extraction
   global_route -start_incremental
   if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_remap }
-  repair_hold -hold_margin $hold_target
+  repair_hold -hold_margin $hold_target -setup_margin 20 {*}$hold_options
   detailed_placement
   check_placement -verbose
 
