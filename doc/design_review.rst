@@ -248,10 +248,10 @@ table of targets and in the run records.
        ``signoff/pending`` holds only its rtl and view check rows, and the README still gives 3,378 cells and says
        that the layout with the west port rule was placed but not routed, although release 2.0 was routed with it.
      - serious
-     - Open. The miss stands in ``signoff/pending`` and the README with its cause (run record Hold repair in the
-       ECO stage): the ECO stage's repair pads ends that meet the target, and 54 cells in place of 1,390 closed
-       the same ends when it repaired missed ends only. The plan's estimate of 55 hold cells for the west port
-       rule was not set against the routed layout.
+     - The ECO stage's repair padded ends that met its target. It now repairs missed ends only, to 11 ps with a
+       20 ps setup margin (run record Hold repair in the ECO stage), and the layout of release 2.1 holds 3,188
+       hold cells. The plan's estimate of 55 hold cells for the west port rule was not set against the routed
+       layout.
      - ``make hold-classes`` counts the cells, and no check holds the count to 4,000
    * - F7
      - A core reset of one ``clk_core`` edge in operation has an outcome under Interface, Resets, whose rules count

@@ -103,3 +103,23 @@ Release 2.0 keeps the repair call as it is, because its whole sign-off run had b
 and its 4,125 hold cells stand in ``signoff/pending``. The next layout should repair missed ends only, with a
 target that covers the 0.6 ps by which the flow reads the memory inputs better than sign-off and a setup margin
 for the hold repair, and be judged by ``signoff run --only slack`` after the finish stage.
+
+Adopted
+-------
+
+From commit f670f55 the ECO stage repairs missed ends only (the router's option, set in ``tools/route.mk``), to
+11 ps, and its hold repair keeps 20 ps of setup. On the layout of commit b1b10da, whose RTL differs from release
+2.0's by the sequencer's restart fix (Restart at a burst boundary), the stage read 116 ends below 11 ps, the worst
+at +5.6 ps, and inserted 130 hold cells, which left its setup reading at +27.0 ps:
+
+::
+
+    routed design: worst setup slack 27.0 ps, worst hold slack 5.6 ps
+    [INFO RSZ-0046] Found 116 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 130 hold buffers.
+    15_eco           wns   27.0 tns      0.0 hold_ss   27.8 hold_ff   11.1 overflow - drc 0 cells 119870 ...
+
+That layout holds 3,188 hold cells (``make hold-classes``), and sign-off's slack check on its build
+(``signoff run signoff/ulse.toml --only slack,clocks,electrical``, which passed) read hold +27.8, +16.9 and
++11.1 ps at SS, TT and FF, and setup +27.5 ps at SS. The hold repairs after the clock trees and on the global routes
+run as before and were not measured for padding.
