@@ -2,17 +2,16 @@ Uplink scenario engine: integration
 ===================================
 
 The uplink scenario engine (ULSE) is a flat ASAP7 macro of 285.930 x 190.620 um with four lanes, 16 SRAM macros
-and about 121,000 placed cells. The chip carries four instances, one per antenna port. Each instance takes the
+and about 120,000 placed cells. The chip carries four instances, one per antenna port. Each instance takes the
 modulator's streams on its west edge, sends its sums to the transport partition from its east edge, is configured
 over AXI4-Lite on its south edge, and takes its clocks, resets and scan ports on its north edge. Ports, registers
 and the cycle behaviour at them are specified in the interface specification (Uplink scenario engine: interface).
 
-Every figure below is of the release 2.0 layout (commit 6103ce2). Commit 6103ce2 changes only the testbench after
-commit 8eba33c, so the build of 8eba33c through ``make`` is that layout, and the figures were taken on it. Each
-figure names the make target, script or sign-off check that measured it. The sign-off figures come from checks run
-alone with ``signoff run signoff/ulse.toml --only ...`` on that build. The whole sign-off run of release 2.0 (run
-record Release 2.0 sign-off run) rebuilt the same ``final.def`` byte for byte and gave the same slack, power and
-drop figures. Commands are given from the checkout, with ``build`` linked to the build folder.
+Every figure below is of the release 2.1 layout, which is that of commit b1b10da, and the figures were taken on a
+build of that commit through ``make``. Each figure names the make target, script or sign-off check that measured
+it. The sign-off figures come from sign-off's slack, clocks and electrical checks, run alone with ``signoff run
+signoff/ulse.toml --only slack,clocks,electrical`` on that build. Commands are given from the checkout, with
+``build`` linked to the build folder.
 
 
 Hand-off views
@@ -51,25 +50,27 @@ registers, would otherwise pull the model's early ``clk_core`` insertion down.
 
 ``scripts/view_check``, run by ``make signoff``, times both models in a top of one instance with the functional
 budgets and the general derates, and compares each interface's worst setup and hold slack with the routed block's.
-On the release 2.0 layout it passed with all 36 comparisons within 10 ps (``scripts/view_check
-build/ulse/views/ulse_ss.lib build/ulse/views/ulse_ff.lib build/ulse/final.v build/ulse/16_finish.spef``, run as
-``make signoff`` runs it):
+On this layout it passed with all 36 comparisons within 10 ps (``scripts/view_check build/ulse/views/ulse_ss.lib
+build/ulse/views/ulse_ff.lib build/ulse/final.v build/ulse/16_finish.spef``, run as ``make signoff`` runs it):
 
-====== ======================================== ==========================================================
-corner largest difference, model less block     cause
-====== ======================================== ==========================================================
-SS     -3.5 ps (scan inputs, setup)             the top counts its budgets from the model's clock insertion
-                                                bounds, a few ps from the block's reference register
-FF     -2.9 ps (scan inputs, setup)             the same
-====== ======================================== ==========================================================
+====== ===== ====================================== ==========================================================
+corner check largest difference, model less block   cause
+====== ===== ====================================== ==========================================================
+SS     setup -2.9 ps (east outputs)                 the top counts its budgets from the model's clock insertion
+                                                    bounds, a few ps from the block's reference register
+SS     hold  +8.3 ps (scan inputs)                  not analysed
+FF     setup -0.9 ps (east and scan outputs)        the same as setup at SS
+FF     hold  +2.8 ps (scan inputs)                  not analysed
+====== ===== ====================================== ==========================================================
 
-Hold agreed within 1.1 ps at SS and 1.8 ps at FF. ``make test-view-check`` passed on the same views, so the check
-fails on a model that has lost one output's arcs (``tx_data[0]``).
+Every other hold comparison agreed within 2.9 ps at SS and 0.9 ps at FF, so the scan inputs are the one group whose
+hold the model reads more than 2.6 ps better than the block. ``make test-view-check`` passed on the same views, so
+the check fails on a model that has lost one output's arcs (``tx_data[0]``).
 
 The hand-off constraints are the functional and shift constraints as the flow timed them on the clock trees. Every
 port delay there is referenced to a named register near the mean clock arrival of its clock
-(``lane_stripe[1].u_lane.u_east.tx_data_q[0]$_DFFE_PP_/CLK`` for ``clk_core``,
-``lane_stripe[2].u_shadow.user_shadow[9].step[22]$_DFF_P_/CLK`` for ``clk_cfg``), so they serve a flat timing of
+(``lane_stripe[2].u_lane.u_datapath.u_interp.p05_mu[6]$_DFF_P_/CLK`` for ``clk_core``,
+``lane_stripe[1].u_shadow.user_shadow[1].step[16]$_DFF_P_/CLK`` for ``clk_cfg``), so they serve a flat timing of
 the block and not a top that reads the models. The netlist has no fill and tap cells.
 
 The memories (``fakeram_256x128``, ``fakeregfile_128x64``) have LEF views only, so their cells are empty in the
@@ -105,16 +106,16 @@ north  M5          x 107.244                      ``rst_core_n``
 north  M5          x 214.428                      ``rst_cfg_n``
 north  M5          x 8.412 to 277.500             ``scan_in[k]`` and ``scan_out[k]``, about 1 um apart, in slot k
                                                   of 16 slots of 17.871 um from the west
-east   M4    137   y 144.01 to 154.48             ``tx_valid``, ``tx_data`` and ``tx_ready`` of lane 0
-east   M4          y 100.04 to 107.72             the same of lane 1
-east   M4          y 53.29 to 87.66               the same of lane 2
-east   M4          y 11.92 to 46.57               the same of lane 3
+east   M4    137   y 144.01 to 154.67             ``tx_valid``, ``tx_data`` and ``tx_ready`` of lane 0
+east   M4          y 99.95 to 117.42              the same of lane 1
+east   M4          y 58.86 to 94.28               the same of lane 2
+east   M4          y 12.78 to 46.57               the same of lane 3
 east   M4          y 96.30                        ``tx_slot``
 south  M5    106   x 113.00 to 172.91             ``cfg_*`` (AXI4-Lite)
-west   M4    152   y 179.05 to 187.50             ``mod_valid``, ``mod_data``, ``mod_user`` and ``mod_ready`` of
+west   M4    152   y 176.36 to 187.50             ``mod_valid``, ``mod_data``, ``mod_user`` and ``mod_ready`` of
                                                   lane 0
-west   M4          y 96.40 to 141.90              the same of lane 1
-west   M4          y 78.16 to 89.20               the same of lane 2
+west   M4          y 99.37 to 141.90              the same of lane 1
+west   M4          y 68.75 to 93.61               the same of lane 2
 west   M4          y 3.08 to 46.57                the same of lane 3
 ====== ===== ===== ============================== ================================================================
 
@@ -135,12 +136,12 @@ is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 ============ =========================== ========= ========= ======== ===================== =====================
 interface    ports                       clock     outside   inside   setup slack SS/TT/FF  hold slack SS/TT/FF
 ============ =========================== ========= ========= ======== ===================== =====================
-west         ``mod_*``                   clk_core  305 ps    373 ps   +122.5/+196.5/+235.8  +59.9/+38.1/+21.9
-east         ``tx_*``                    clk_core  441 ps    237 ps   +30.9/+90.8/+121.2    +34.5/+21.9/+11.5
-south        ``cfg_*``                   clk_cfg   610 ps    746 ps   +405.6/+505.8/+559.0  +72.3/+44.9/+26.8
-core reset   ``rst_core_n``              clk_core  305 ps    373 ps   +150.4/+214.2/+247.4  +56.1/+37.1/+24.2
-cfg reset    ``rst_cfg_n``               clk_cfg   610 ps    746 ps   +486.9/+564.8/+603.7  +79.1/+52.4/+33.8
-scan         ``scan_in``, ``scan_out``   shift     4 ns      6 ns     +5707/+5789/+5837     +27.1/+21.6/+16.5
+west         ``mod_*``                   clk_core  305 ps    373 ps   +46.5/+150.3/+206.0   +57.3/+35.2/+20.4
+east         ``tx_*``                    clk_core  441 ps    237 ps   +27.5/+86.7/+117.3    +41.0/+25.4/+14.4
+south        ``cfg_*``                   clk_cfg   610 ps    746 ps   +426.2/+517.9/+567.4  +46.0/+30.8/+22.6
+core reset   ``rst_core_n``              clk_core  305 ps    373 ps   +128.3/+198.9/+235.3  +71.5/+48.1/+34.7
+cfg reset    ``rst_cfg_n``               clk_cfg   610 ps    746 ps   +522.5/+589.0/+622.7  +57.9/+36.8/+22.9
+scan         ``scan_in``, ``scan_out``   shift     4 ns      6 ns     +5737/+5807/+5846     +44.7/+30.0/+22.1
 ============ =========================== ========= ========= ======== ===================== =====================
 
 The east budget is 65% of the period (441 ps), because the top spends the rest on repeaters across the die, and
@@ -150,14 +151,13 @@ input and output delay is 0 at every port. ``tx_ready`` is a level that the tran
 samples, not a handshake.
 
 The slack columns are the worst over the paths from the group's inputs and to its outputs, in sign-off's slack
-check of the release 2.0 layout (``signoff run signoff/ulse.toml --only slack``, which passed), read from the
-end list of its timing reports (``build/signoff/slack_rc/timing/func`` and, for the scan row,
-``timing/shift``). Each corner there takes the register nearest the mean arrival at its own corner as the
-reference. That list holds each end once, with its worst path, and the worst paths from the ``cfg_*`` inputs end
-at registers that have a worse path from inside the block, so the south setup column is that of
-``scripts/clock_report`` (see Clocks) on the flow's extraction. Where both see the same path, the two agree within
-1.2 ps. The worst setup path of the block at SS is the east port's, from ``tx_ready[1]`` to its pin register, at
-+30.9 ps.
+check of this layout, which passed, read from the end list of its timing reports (``timing/func`` in the check's
+output folder and, for the scan row, ``timing/shift``). Each corner there takes the register nearest the mean
+arrival at its own corner as the reference. That list holds each end once, with its worst path, and the worst paths
+from the ``cfg_*`` inputs end at registers that have a worse path from inside the block, so the south setup column
+is that of ``scripts/clock_report`` (see Clocks) on the flow's extraction. Where both see the same path, the two
+agree within 1.5 ps. The worst setup path of the block at SS is the east port's, from ``tx_ready[2]`` to its pin
+register, at +27.5 ps.
 
 
 Clocks
@@ -172,24 +172,23 @@ clock generated from ``clk_core`` by division at its divider, so that the phase 
 
 Each clock has its own tree from the middle of the north edge, and the two trees are built to equal insertion
 delay. The insertion delay of a clock pin is taken midway between the early and late arrival of the rising edge, as
-the port constraints take it, so that the 5% derate on either side drops out. The figures are those of the release
-2.0 layout (commit 6103ce2), measured with ``make clock-report``, which runs ``scripts/clock_report
-build/ulse/final.v build/ulse/16_finish.spef ss`` (and ``tt``, ``ff``). The script reads the routed netlist, its
-extraction and the functional constraints in OpenSTA, one corner a session. The memory clock pins are listed apart
-from the registers.
+the port constraints take it, so that the 5% derate on either side drops out. The figures were measured with ``make
+clock-report``, which runs ``scripts/clock_report build/ulse/final.v build/ulse/16_finish.spef ss`` (and ``tt``,
+``ff``). The script reads the routed netlist, its extraction and the functional constraints in OpenSTA, one corner
+a session. The memory clock pins are listed apart from the registers.
 
 ======================================= ======= ======================= ======================= =======================
 sinks                                   count   SS mean (min to max)    TT mean (min to max)    FF mean (min to max)
 ======================================= ======= ======================= ======================= =======================
-``clk_core`` registers                  25,039  305.7 (289.4 to 316.0)  226.1 (215.7 to 233.3)  180.7 (172.8 to 187.3)
-``clk_cfg`` registers                   7,364   321.4 (313.5 to 330.4)  239.7 (234.8 to 245.8)  193.5 (187.5 to 198.7)
-frame-buffer clock pins (``clk_core``)  8       263.1 (255.7 to 271.6)  195.8 (191.7 to 201.0)  157.1 (154.7 to 160.6)
-ring clock pins (``clk_core``)          8       317.1 (314.4 to 323.0)  235.3 (233.8 to 238.0)  188.6 (186.9 to 189.7)
-``clk_cfg`` mean less ``clk_core`` mean         +15.6                   +13.5                   +12.8
+``clk_core`` registers                  24,949  265.3 (250.9 to 294.8)  199.3 (188.4 to 226.3)  161.9 (151.4 to 187.5)
+``clk_cfg`` registers                   7,364   280.9 (273.1 to 288.5)  208.3 (201.9 to 213.9)  166.8 (160.4 to 171.9)
+frame-buffer clock pins (``clk_core``)  8       229.9 (210.1 to 237.9)  176.8 (158.0 to 186.5)  146.8 (128.3 to 158.7)
+ring clock pins (``clk_core``)          8       274.9 (271.0 to 283.6)  206.9 (204.6 to 212.6)  168.5 (167.1 to 172.5)
+``clk_cfg`` mean less ``clk_core`` mean         +15.6                   +8.9                    +4.8
 ======================================= ======= ======================= ======================= =======================
 
 Times are in ps. The frame-buffer clock pins are clocked two tree levels above the register leaves, so they run
-42.6 ps (SS) ahead of the ``clk_core`` registers' mean.
+35.4 ps (SS) ahead of the ``clk_core`` registers' mean.
 
 A top that reads the timing models sees the block's clock pins as sinks with the insertion delay above, and should
 balance them so that its own registers at the far end of each interface get their edge with the block's
@@ -199,11 +198,11 @@ the same command, is:
 =============== ======= ======= =======
 port registers  SS      TT      FF
 =============== ======= ======= =======
-west            12.6 ps 6.4 ps  4.3 ps
-east            2.9 ps  2.2 ps  2.3 ps
-south           2.7 ps  2.6 ps  3.8 ps
-``rst_core_n``  7.6 ps  5.0 ps  3.6 ps
-``rst_cfg_n``   7.9 ps  4.5 ps  2.6 ps
+west            22.4 ps 22.9 ps 23.3 ps
+east            9.0 ps  5.9 ps  4.2 ps
+south           4.7 ps  2.6 ps  2.1 ps
+``rst_core_n``  9.0 ps  5.6 ps  3.2 ps
+``rst_cfg_n``   0.2 ps  1.2 ps  1.6 ps
 =============== ======= ======= =======
 
 Phase of ``clk_cfg`` at the boundary
@@ -218,38 +217,41 @@ uncertainty, from the same command:
 =========================================== ========= ========= =========
 figure                                      SS        TT        FF
 =========================================== ========= ========= =========
-``clk_core`` to ``clk_cfg``, setup slack    +150.3    +305.7    +393.4
-``clk_core`` to ``clk_cfg``, hold slack     +103.7    +63.8     +40.9
-``clk_cfg`` to ``clk_core``, setup slack    +109.1    +267.7    +349.0
-``clk_cfg`` to ``clk_core``, hold slack     +41.2     +27.8     +21.4
-``clk_cfg`` may arrive before ``clk_core``  41.2      27.8      21.4
-``clk_cfg`` may arrive after ``clk_core``   103.7     63.8      40.9
+``clk_core`` to ``clk_cfg``, setup slack    +237.2    +362.6    +431.1
+``clk_core`` to ``clk_cfg``, hold slack     +61.9     +39.2     +26.4
+``clk_cfg`` to ``clk_core``, setup slack    +90.1     +251.5    +338.5
+``clk_cfg`` to ``clk_core``, hold slack     +63.7     +33.8     +18.9
+``clk_cfg`` may arrive before ``clk_core``  63.7      33.8      18.9
+``clk_cfg`` may arrive after ``clk_core``   61.9      39.2      26.4
 =========================================== ========= ========= =========
 
-Times are in ps. At FF the window is 21.4 ps early to 40.9 ps late, and a flat timing of the top reads these hold
+Times are in ps. At FF the window is 18.9 ps early to 26.4 ps late, and a flat timing of the top reads these hold
 slacks 4 to 6 ps worse (see Hold).
 
 Hold
 ~~~~
 
-The flow's ECO stage repairs every end below 10 ps of hold at SS and FF, because a top that times the block flat
-reads its hold 4 to 6 ps worse than the block alone. That allowance is the flow's, and no top has yet measured it.
+The flow's ECO stage repairs the ends below 11 ps of hold at SS and FF, and only those. A top that times the block
+flat reads its hold 4 to 6 ps worse than the block alone, so the block keeps 10 ps, and the eleventh ps covers the
+memories' write-data inputs, which the flow's extraction reads slightly better than sign-off at FF. That allowance
+is the flow's, and no top has yet measured it.
 
 ====== ================= ================= ==================================
 corner sign-off hold     ``clock_report``  left after 4 to 6 ps at a flat top
 ====== ================= ================= ==================================
-SS     +27.1 ps          +25.9 ps          +21.1 to +23.1 ps
-TT     +21.5 ps          +21.5 ps          +15.5 to +17.5 ps
-FF     +11.5 ps          +11.7 ps          +5.5 to +7.5 ps
+SS     +27.8 ps          +27.8 ps          +21.8 to +23.8 ps
+TT     +16.9 ps          +16.9 ps          +10.9 to +12.9 ps
+FF     +11.1 ps          +11.1 ps          +5.1 to +7.1 ps
 ====== ================= ================= ==================================
 
-The sign-off column is sign-off's slack check of the release 2.0 layout, which extracts the layout afresh. The
+The sign-off column is sign-off's slack check of this layout, which extracts the layout afresh. The
 ``clock_report`` column is the worst hold slack of its sessions on the flow's extraction (``16_finish.spef``).
-The flow's own report of the finished stage (``build/ulse/16_finish.rpt``) gives +25.2 ps at SS and +11.4 ps at
-FF. The last column is taken from the sign-off figure. The worst hold path at SS is a scan link from
-``scan_in[2]`` into its first flop, at TT a scan link inside lane 1's shadow registers, and at FF the ``tx_slot``
-pin register, with lane 1's frame-buffer write data 0.2 ps behind it. In the same sessions ``clock_report`` gives
-setup of +29.7 ps (SS), +91.2 ps (TT) and +121.9 ps (FF), against the sign-off check's +30.9, +90.8 and +121.2 ps.
+The flow's own report of the finished stage (``build/ulse/16_finish.rpt``) gives +27.8 ps at SS and +11.1 ps at
+FF. The last column is taken from the sign-off figure. The worst hold path at SS runs between two registers of
+lane 2's interpolator (``p05_c_q[4]`` to ``p06_c_q[4]``), with a scan link inside lane 0's sequencer 0.2 ps behind
+it. At TT it is that scan link, and at FF a scan link inside lane 0's tail store, with six other ends within 0.1 ps
+of it. In the same sessions ``clock_report`` gives setup of +26.0 ps (SS), +86.8 ps (TT) and +117.3 ps (FF),
+against the sign-off check's +27.5, +86.7 and +117.3 ps.
 
 
 Resets and start-up
@@ -354,8 +356,8 @@ M8 straps counts against the levels above.
 Test
 ----
 
-Scan is full. The 32,403 flops are ``SDFHx*`` scan flops with QN only, stitched by location after global
-placement into 16 chains of 2,025 to 2,026 flops. Once the clock trees stand, each chain is stitched again in the
+Scan is full. The 32,313 flops are ``SDFHx*`` scan flops with QN only, stitched by location after global
+placement into 16 chains of 2,019 to 2,020 flops. Once the clock trees stand, each chain is stitched again in the
 order of the tree with the same flops, lockup latch and ports, so the order within a chain follows clock leaves
 rather than location. A chain of odd length inverts the shifted data. ``scan_en`` drives a buffer tree to every
 scan flop and to the test enable of every clock gate, so gated registers shift.
@@ -364,22 +366,22 @@ scan flop and to the test enable of every clock gate, so gated registers shift.
 chains                             contents
 ================================== ============================================================================
 0 to 4, 15                         ``clk_core`` flops only, no lockup latch
-5 to 14                            ``clk_cfg`` flops first (90 to 977 of them), then one ``DLLx1`` lockup latch,
+5 to 14                            ``clk_cfg`` flops first (127 to 985 of them), then one ``DLLx1`` lockup latch,
                                    open while ``clk_cfg`` is low, then ``clk_core`` flops
-5, 10, 15                          2,026 flops, not inverting
-the others                         2,025 flops, inverting
+1, 3, 5, 7, 8, 10, 12, 14, 15      2,020 flops, not inverting
+the others                         2,019 flops, inverting
 ================================== ============================================================================
 
 ``build/ulse/scan_chains.txt`` lists each chain's cells from ``scan_in[k]`` to ``scan_out[k]``. ``make
-check-chains`` passed on the release 2.0 layout: 16 of 16 chains stitched, lengths 2,025 and 2,026, 10 lockup
-latches. In the shift mode (``constraints/ulse_shift.sdc``) the tester holds ``scan_en`` high and drives both clock
-pins with the same 100 MHz clock in phase, so the top must bypass its ``clk_cfg`` divider in test. The scan ports
-are timed at 40% of 10 ns each way, and sign-off's slack check gave +4.75 ns of setup in shift at SS. In the
-functional mode ``scan_en`` must be held low, and the constraints set it to 0.
+check-chains`` passed on this layout: 16 of 16 chains stitched, lengths 2,019 and 2,020, 10 lockup latches. In the
+shift mode (``constraints/ulse_shift.sdc``) the tester holds ``scan_en`` high and drives both clock pins with the
+same 100 MHz clock in phase, so the top must bypass its ``clk_cfg`` divider in test. The scan ports are timed at
+40% of 10 ns each way, and sign-off's slack check gave +4.75 ns of setup in shift at SS. In the functional mode
+``scan_en`` must be held low, and the constraints set it to 0.
 
-``scripts/scan_shift build/ulse/final.v``, run on the release 2.0 layout, traced the 16 chains through 32,403 of
-32,403 scan flops and passed (every chain shifts 64 bits after its length). No capture mode is constrained and no
-test patterns exist, so there is no fault coverage figure.
+``scripts/scan_shift build/ulse/final.v``, run on this layout, traced the 16 chains through 32,313 of 32,313 scan
+flops and passed (every chain shifts 64 bits after its length). No capture mode is constrained and no test patterns
+exist, so there is no fault coverage figure.
 
 
 Placement rules
@@ -398,10 +400,10 @@ Placement rules
   register behind each ``mod_valid``, ``mod_data`` and ``mod_user`` pin (148 at four lanes) in the west channel
   row at its pin's height, and holds them there (``flow/global_place.tcl``, and the run record West port registers).
   The delay from those pins to their registers therefore does not change from one layout of the block to the next.
-  In the release 2.0 layout the west registers stand 3.1 um from their pins on average and 4.9 um at most. The east
-  port's registers stand 4.6 um from their pins on average and 7.0 um at most without a rule, because the 237 ps
-  that the port leaves inside the block allow no more. Distances run from the centre of a pin to the origin of its
-  register in ``build/ulse/final.def``.
+  In this layout the west registers stand 3.1 um from their pins on average and 4.9 um at most. The east port has
+  no such rule. Its output registers stand 4.6 um from their pins on average and 6.0 um at most, the ``tx_ready``
+  registers 7.5 to 23.8 um, and the ``tx_slot`` register 51.2 um. Distances run from the centre of a pin to the
+  origin of its register in ``build/ulse/final.def``.
 - Orientation: R0 is the orientation the block was designed for, with the modulator to the west, the transport to
   the east and the clocks and resets to the north. The block's timing does not depend on its orientation, but a
   mirrored block turns the east pins away from the transport. The origin must keep the block's sites and rows on
@@ -423,8 +425,8 @@ Placement rules
 Not measured
 ------------
 
-- The clocks, electrical, routing, DRC and LVS figures of this layout come only from the whole sign-off run of
-  release 2.0, which passed them, with a clock skew of 26.6 ps and a port skew of 12.6 ps.
+- Sign-off's clocks and electrical checks were run alone on this layout and passed, with a clock skew of 44.0 ps
+  and a port skew of 23.3 ps. Its routing, DRC and LVS checks were not run for these figures.
 - The hold that a flat top loses (4 to 6 ps) is the flow's allowance. No top exists, so it has not been measured.
 - No top has routed to the abstract, so the halo, the free tracks in front of the pins and the origin table are
   unchecked.

@@ -393,8 +393,8 @@ and the drain's read data register, and they are exempt from the 150 ps limit. T
 side's registers behind its port registers are held to the window of 0 to 150 ps like every other stage. Only the port
 registers, those fed straight from an input pin or driving an output pin, are held to the port budgets instead, and
 the stage table lists their slack apart. Synthesis maps to LVT alone, and the layout's setup repair swaps cells to
-SLVT wherever timing needs it. The routed four-lane layout holds 14.6% SLVT cells (Four lanes: synthesis and outline),
-and release 1.1 held 10.3%.
+SLVT wherever timing needs it. The release 2.1 layout holds 16.5% SLVT cells (``scripts/slvt_share``), and release
+1.1 held 10.3%.
 
 
 Floorplan
@@ -566,15 +566,15 @@ check requires. Clock gates sit at the leaves in front of the registers that the
 
 Each macro gets a clock buffer of its own beside its clock pins. A ring macro's buffer is driven from the net that
 drives the nearest register leaf buffer, so the macro is clocked like the registers around it. Its read-add-write
-stage kept only 26 to 39 ps of setup at SS at three lanes and keeps 40 to 64 ps at four, which leaves no room to
-move its clock. A frame-buffer macro's buffer
+stage kept only 26 to 39 ps of setup at SS at three lanes and keeps 43.8 to 46.8 ps in the release 2.1 layout
+(Stage slack), which leaves no room to move its clock. A frame-buffer macro's buffer
 is driven from the net two tree levels above that. Every frame-buffer input needs about 40 ps of hold at FF (50 ps
 in the typical-only Liberty, with its wider derate), and the registers that feed the inputs launch straight into
 the macro. With the clock taken at the leaf level the macro was clocked about 18 ps after those registers, and
 each input needed two to four hold cells. Two levels up clocked it up to 30 ps ahead of them at FF in lanes 0 and 1
-and level with them in lane 2 at three lanes. At four lanes the frame-buffer clock pins arrive 9 to 21 ps ahead of
-the mean of the ``clk_core`` registers at FF in every lane (141.0 to 152.1 ps against 161.5), and the ring clock
-pins 4 to 13 ps after it (``make clock-report``). The frame-buffer write and read stages keep over 200 ps of setup at SS, so the
+and level with them in lane 2 at three lanes. At four lanes the frame-buffer clock pins arrive 3 to 34 ps ahead of
+the mean of the ``clk_core`` registers at FF in every lane (128.3 to 158.7 ps against 161.9), and the ring clock
+pins 5 to 11 ps after it (``make clock-report``). The frame-buffer write and read stages keep 135 ps or more of setup at SS, so the
 earlier clock costs them nothing that matters. Three levels up is worse, because that net is a long trunk. The
 macro's buffer lengthened it, the macro was clocked later than from two levels, and the registers under the trunk
 moved later by about 30 ps.
@@ -642,16 +642,15 @@ Sizes
 The first synthesis gave 79,998 cells at three lanes and 106,073 at four (run record First synthesis and the number
 of lanes), and release 1.1 was built at three, the count nearest the planned 84,000. The chip's plan needs four
 lanes, and four fit the roughly 110,000 synthesised cells that one sign-off level takes on these machines, so
-``LANES`` is 4 on main, for release 2.0. The synthesis of the four-lane RTL gives 106,073 cells, 30,721 of them
-registers (run record Four lanes: synthesis and outline). The sign-off cell limit, 168,000, is twice the planned
-84,000.
+``LANES`` is 4 on main from release 2.0 on. The synthesis of the four-lane RTL of commit b1b10da gives 105,905
+cells, 30,729 of them registers (``make synth``). The sign-off cell limit, 168,000, is twice the planned 84,000.
 
-The table gives the size of each part at four lanes, measured by the size run in the same run record. A lane part's
-figures are the sum over the four lanes, which differ by less than 0.2% (25,814 to 25,853 cells). Area is the
-synthesised standard-cell area, before the scan flops and the layout's buffers, and for the macros their LEF
-outline. The size run keeps every module apart, and its netlist holds 7,145 inverters whose names carry no module
-path, which it counts under the top level, so its total is 5,219 cells over the flat synthesis and the lane parts
-are low by about as many.
+The table gives the size of each part at four lanes, measured on the frozen RTL by the size run of the run record
+Four lanes: synthesis and outline. A lane part's figures are the sum over the four lanes, which differ by less than
+0.2% (25,814 to 25,853 cells). Area is the synthesised standard-cell area, before the scan flops and the layout's
+buffers, and for the macros their LEF outline. The size run keeps every module apart, and its netlist holds 7,145
+inverters whose names carry no module path, which it counts under the top level, so its total is 5,219 cells over
+the flat synthesis and the lane parts are low by about as many.
 
 ================================================== =================== ======== ========= ==========
 part                                               module              cells    registers area (um2)
