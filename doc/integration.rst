@@ -10,8 +10,10 @@ and the cycle behaviour at them are specified in the interface specification (Up
 Every figure below is of the release 2.1 layout, which is that of commit b1b10da, and the figures were taken on a
 build of that commit through ``make``. Each figure names the make target, script or sign-off check that measured
 it. The sign-off figures come from sign-off's slack, clocks and electrical checks, run alone with ``signoff run
-signoff/ulse.toml --only slack,clocks,electrical`` on that build. Commands are given from the checkout, with
-``build`` linked to the build folder.
+signoff/ulse.toml --only slack,clocks,electrical`` on that build. The whole sign-off run of release 2.1 (run record
+Release 2.1 sign-off run) rebuilt the same ``final.def`` byte for byte, gave the same slack, clock and port skew
+figures, and gives the power and drop figures. Commands are given from the checkout, with ``build`` linked to the
+build folder.
 
 
 Hand-off views
@@ -80,7 +82,7 @@ estimates:
 
 - Setup and hold of every path that starts or ends at a memory, all of them inside the block.
 - The insertion delay of the memory clock pins.
-- The memories' power, about 137.7 mW of the block's 201.0 mW, and with it the static drop.
+- The memories' power, about 137.7 mW of the block's 199.0 mW, and with it the static drop.
 - The two SRAM-read stages and the drain's read register in the stage table (``runs/stage_table.rst``).
 
 No port path passes through a memory, because every port is registered at its pin, so the port budgets, the port
@@ -332,13 +334,13 @@ The straps of the two nets alternate 5.4 um apart (``flow/grid.tcl``), as ``buil
 Below them the block has M6 straps of 0.288 um at 10.8 um, M5 straps of 0.12 um at 5.4 um with extra straps over
 the ring memories, and rails on M1 and M2 (``runs/power_grid.rst``).
 
-The block draws 201.0 mW on the testbench's workload (``test=workload``) at TT, in sign-off's power check of the
-release 2.0 layout (``signoff run signoff/ulse.toml --only power,ir``, which passed). About 137.7 mW of it is the
-memories, an estimate. At 0.7 V that is about 287 mA per rail for one instance and 1.15 A for four.
+The block draws 199.0 mW on the testbench's workload (``test=workload``) at TT, in sign-off's power check of the
+whole release 2.1 run (run record Release 2.1 sign-off run), which passed. About 137.7 mW of it is the memories, an
+estimate. At 0.7 V that is about 284 mA per rail for one instance and 1.14 A for four.
 
 The chip grid and the block share the specification's limit of 2.5% per rail on static drop (Uplink scenario engine,
 Power grid). The block drops 1.75% on VDD and 1.62% on VSS at its estimated power, which leaves 0.75% and 0.88% to the
-levels above (run record Release 2.0 sign-off run, ir check). The drop runs from the block's M7 pins to the cell
+levels above (run record Release 2.1 sign-off run, ir check). The drop runs from the block's M7 pins to the cell
 rails, and its worst points are:
 
 ===== ========= ==========================================================

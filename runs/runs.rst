@@ -27,6 +27,7 @@ four lanes, run 4           scratch routed, GDS       +23.9    0         +10.2  
 four lanes, run 7           32061ec routed, GDS       +23.8    0         +13.2  0         0     21,511
 west port registers held    scratch setup repair      +34.1    0         \-     \-        \-    20,739
 release 2.0                 6103ce2 routed, GDS       +29.2    0         +11.4  0         0     21,381
+release 2.1                 b1b10da routed, GDS       +27.0    0         +11.1  0         0     21,207
 =========================== ======= ================= ======== ========= ====== ========= ===== ==========
 
 The two scratch rows were built from commit 01df3d2 with the synthesis settings of Register pairing in the rtl
@@ -64,3 +65,5 @@ Records
 - `Hold repair in the ECO stage <eco_hold_repair.rst>`_
 - `Coverage and mutant survivors at four lanes <coverage_mutants.rst>`_
 - `Release 2.0 sign-off run <signoff_release_2_0.rst>`_
+- `Restart at a burst boundary <burst_boundary.rst>`_
+- `Release 2.1 sign-off run <signoff_release_2_1.rst>`_
