@@ -104,3 +104,13 @@ output samples known after reset), LOST saturation, the flow gate (setup +30.1 p
 +11.1 ps at FF, 0 router violations) and the view check, which passed all 36 comparisons at SS and FF. Its largest
 difference is the scan inputs' hold at SS, which the model reads 8.3 ps better than the block, and the other
 comparisons lie within 2.9 ps.
+
+Release bars
+------------
+
+``make release`` ran the release bars on the same build after the run, in 1 h 51 min, and ended::
+
+    SIGNOFF FAIL ulse (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+The rtl check failed there with 26,354 of 31,606 next states not shown equal, the open row above.
